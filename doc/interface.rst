@@ -1,0 +1,452 @@
+Interface specification
+=======================
+
+Weyburn-HCL receives pixel hits from sixteen matrix regions, gives every hit a
+cluster label, and sends hit records and merge records to the serializer as
+64-bit words. This document states what is seen at the ports and in the
+registers of the top ``hcl_top`` and of the partition ``hcl_part``, fully
+enough to verify the design from. Timing budgets and the floorplan are in the
+design specification.
+
+Hits and geometry
+-----------------
+
+A hit word has 24 bits.
+
+=========  ======  ==================================================
+Field      Bits    Meaning
+=========  ======  ==================================================
+``dc``     23:20   double column in the region, 0 to 15
+``addr``   19:11   pixel address in snake order, 0 to 511
+``run``    10:9    the hit covers ``run + 1`` pixels
+``ts``     8:0     bunch-crossing timestamp, modulo 512
+=========  ======  ==================================================
+
+Pixel ``addr`` lies in row ``addr[8:1]`` and in column ``addr[0] xor
+addr[1]`` of its double column. A run continues in snake order, so the pixels
+of a hit are the addresses ``addr`` to ``addr + run``. Region ``r`` of the
+matrix (0 westmost) holds global columns ``32r`` to ``32r + 31``, and a pixel
+lies in global column ``32r + 2dc + column``.
+
+A hit whose last pixel would lie past address 511 (``addr + run > 511``) is
+malformed. The port accepts it, counts it in the region's ``MALFORMED``
+counter and drops it, so it gets no label, no record and takes no part in any
+compare.
+
+Two hits touch when some pixel of one is at most one row and at most one
+global column away from some pixel of the other. Decode turns a hit into its
+first row and a mask of three rows by two columns, so runs of three or four
+pixels keep their L or S shape and are never widened to a bounding box.
+
+Time and the window
+-------------------
+
+``W`` is the time window, 1 to 4 crossings, set in ``CONFIG``. Each region
+keeps its newest timestamp. The step of a new hit is ``(ts - newest) mod
+512``, so every new timestamp is taken as 0 to 511 crossings after the
+newest. A backward step is therefore read as a forward jump. A step of 256 or
+more is a jump, and it clears the region's window and label table before the
+hit is processed.
+
+Each region keeps a window of its last ``D`` accepted, well-formed hits
+(``D`` = 8), newest first, each with a valid bit. For a window entry ``e``
+the age is ``d = (ts_new - ts_e) mod 512``, taken when the new hit is
+processed. An entry with ``d >= 256`` is invalid from then on. An entry is
+also cleared by a jump, by the idle limit and by a reset or BIST end. It is
+never cleared because the region's own newest timestamp moved ``W`` past it,
+so a neighbor that lags still finds it.
+
+For neighbor compares the difference is signed: ``s = (ts_new - ts_e) mod
+512`` read in the range -256 to 255. The neighbor entry lies *before* the
+new hit when ``s >= 0`` and *after* it when ``s < 0``. Results are exact
+while the newest timestamps of two neighboring regions stay within 128
+crossings of each other.
+
+Matching and labels
+-------------------
+
+A label is 4 bits and local to its region. Labels 0 to 14 name clusters.
+Label 15 marks an unclustered hit.
+
+A new hit matches an own-window entry when the entry is valid, its age ``d``
+is less than ``W`` and the two hits touch. The new hit takes the label of the
+oldest valid matching entry. If no entry matches, it takes the lowest label
+from 0 to 14 that is free. A label is free when no hit has used it since the
+last clear, or when its last hit is ``W`` or more crossings older than the new
+hit (age taken as for window entries, 256 or more counting as free). If no
+label is free, the hit gets label 15 and the region's ``UNCLUSTERED`` counter
+counts it. Taking a free label is an *allocation*, which starts a new
+generation of that label.
+
+A hit with label 15 enters its window and the border copies with its valid
+bit clear, so no later hit matches it, and it causes no merge record.
+Window entries are never relabeled.
+
+A receiver identifies a cluster by region, label and time: a hit that is
+``W`` or more crossings after the previous hit with its region and label
+starts a new cluster. The label rule guarantees this, because a label is only
+reused when its last hit is at least ``W`` crossings old, and a hit only
+inherits a label from a hit less than ``W`` crossings older.
+
+Merge records
+-------------
+
+Every other label that a new hit with a label from 0 to 14 matches is named
+in a merge record: labels of its own window, and labels of the two neighbor
+regions' windows (as they stood before the cycle in which the new hit is
+processed), where a neighbor entry matches when it is valid, ``|s| < W``
+and the hits touch.
+
+A pair of neighboring new hits processed in the same cycle is compared once,
+by the western hit. The western hit then also compares against the eastern
+hit, which counts as a neighbor entry with the eastern hit's label. The
+eastern hit does not compare against the western one.
+
+One merge record names one target region. Its before mask holds the target
+labels matched by entries at or before the new hit, its after mask those
+after it. Each mask names exactly one generation of each label in it: the one
+with a hit less than ``W`` crossings before (or after) the new hit, since two
+generations of one label lie at least ``W`` crossings apart. Own-window
+labels are always in the before mask, and the new hit's own label is never in
+a mask of its own region.
+
+A hit of double column 0 can only touch its western neighbor and a hit of
+double column 15 only its eastern neighbor, so one hit causes at most two
+merge records: one for its own region and one for one neighbor. The first
+region of the matrix has no western neighbor and the last no eastern one.
+
+Repeated merges are suppressed. For each region and each target (own, west,
+east) the design keeps the last merge sent: its label ``L`` and the union
+``M`` of its two masks. A new merge with label ``L`` whose masks lie inside
+``M`` is not sent, unless a label was allocated in the new hit's region or in
+the target region in the same cycle or since that merge was sent. A merge
+that is sent replaces ``M`` by ``M`` or its masks if ``L`` is unchanged and no
+such allocation happened, and by its own masks otherwise.
+
+Records and output words
+------------------------
+
+A record has 32 bits. Records travel as 64-bit words: bits 31:0 are the first
+slot and bits 63:32 the second.
+
+A hit record holds the global region ``4p + r`` (``p`` the partition, ``r``
+the region in it) in bits 31:28, the hit word in bits 27:4 and the label in
+bits 3:0.
+
+Records of any other kind carry ``addr = 511`` with a non-zero run in the
+hit-word position, which no well-formed hit can have.
+
+=====================  ============================================================
+Kind                   Layout
+=====================  ============================================================
+hit                    [31:28] region, [27:4] hit, [3:0] label
+merge, first slot      [31:28] region of the new hit, [27:24] target region,
+                       [23:15] 511, [14:13] 1, [12:4] ts of the new hit,
+                       [3:0] label of the new hit
+merge, second slot     [31:30] 0, [29:15] after mask, [14:0] before mask
+                       (bit ``n`` names label ``n``)
+fill                   [23:15] 511, [14:13] 3, all other bits 0
+=====================  ============================================================
+
+A merge record fills a whole word, first slot then second. Every other word
+holds two hit records, or one hit record in the first slot and a fill record
+in the second. Run code 2 is reserved.
+
+Order at the output:
+
+- hit records of one region leave in the order in which their hits were
+  accepted;
+- every merge record leaves before the hit record of the hit that caused it;
+- between regions, and among merge records, the order is free.
+
+Pipeline and latency
+--------------------
+
+Nothing after a port handshake stalls. Counting the handshake edge as stage
+0, a hit is decoded in stage 1, processed by the window (compare, label,
+write-back) in stage 2, and its merges are formed in stage 3. The window of a
+region updates at the end of stage 2, so a hit accepted in the next cycle
+sees it. A hit leaves its ring to the output only when one of these holds:
+
+- the region's newest timestamp is ``W`` or more crossings past it;
+- the ring holds 240 or more hits, counting those in stages 0 to 3;
+- the region has reached its idle limit, or a BIST start is draining it.
+
+A border merge record reaches the event builder's merge input at most six
+cycles after the handshake of the hit that caused it.
+
+Idle limit
+----------
+
+Each region counts the cycles in which its ``mx_valid`` is low, and restarts
+the count at every handshake. A BIST start also counts, since it holds the
+ports. A cycle with ``mx_valid`` high and ``mx_ready`` low does not count, so
+back-pressure never clears a window. When the count reaches ``idle_limit``,
+the region clears its window, its label table and its merge suppression, and
+releases every hit in its ring. ``idle_limit`` must be set below the number of
+core cycles in 256 crossings.
+
+Ports of ``hcl_top``
+--------------------
+
+=====================  =====  =====================================================
+Port                   Dir    Meaning
+=====================  =====  =====================================================
+``clk``                in     core clock, 133 MHz
+``rst_n``              in     core reset, asserted low asynchronously
+``ring_clk``           in     register ring clock, 20 MHz, asynchronous to ``clk``
+``ring_rst_n``         in     register ring reset, asserted low asynchronously
+``ring_in``            in     ring serial input
+``ring_out``           out    ring serial output
+``mx_valid[15:0]``     in     region ``r`` offers a hit
+``mx_hit[383:0]``      in     hit of region ``r`` in bits ``24r+23`` to ``24r``
+``mx_ready[15:0]``     out    region ``r`` accepts; driven by a register
+``ser_valid``          out    output word offered
+``ser_data[63:0]``     out    output word
+``ser_ready``          in     the serializer takes the word
+``scan_en``            in     scan shift enable
+``test_mode``          in     test mode: resets from the pins, clock gates open
+``scan_in[79:0]``      in     scan chain inputs
+``scan_out[79:0]``     out    scan chain outputs
+=====================  =====  =====================================================
+
+A matrix transfer happens at a rising edge of ``clk`` where ``mx_valid[r]``
+and ``mx_ready[r]`` are both high. An output transfer happens at a rising
+edge where ``ser_valid`` and ``ser_ready`` are both high. ``ser_data`` holds
+its word while ``ser_valid`` is high and ``ser_ready`` is low. When the
+serializer is always ready and the rings hold aged hits of every partition,
+the output carries one word in every cycle.
+
+Scan chains 0 to 63 are the partitions' (chain ``16p + k`` is chain ``k`` of
+partition ``p``), chains 64 to 78 are the top's ``clk`` chains and chain 79 is
+the top's ``ring_clk`` chain. In the RTL the scan outputs are tied low, and
+the scan chains are stitched in the layout.
+
+Ports of ``hcl_part``
+---------------------
+
+========================  =====  ==================================================
+Port                      Dir    Meaning
+========================  =====  ==================================================
+``clk``, ``rst_n``        in     core clock and reset
+``ring_clk``              in     register ring clock
+``ring_rst_n``            in     register ring reset
+``part_id[1:0]``          in     partition number, tied at the top
+``mx_valid[3:0]``         in     region offers a hit
+``mx_hit[95:0]``          in     hit of region ``r`` in bits ``24r+23`` to ``24r``
+``mx_ready[3:0]``         out    region accepts; driven by a register
+``rec_valid[1:0]``        out    lane 0 and lane 1 hold a record
+``rec_merge``             out    the two lanes hold one merge record
+``rec_data[63:0]``        out    lane 0 in bits 31:0, lane 1 in bits 63:32
+``rec_hold``              in     the top does not take the lanes in this cycle
+``edge_w_valid``          out    region 0 processed a hit
+``edge_w_hit[23:0]``      out    that hit
+``edge_w_label[3:0]``     out    its label
+``edge_w_new``            out    its label was allocated by it
+``edge_w_clear``          out    region 0 cleared its window (idle, jump)
+``edge_w_room``           in     the top can take a border merge from region 0
+``edge_e_*``              both   the same for region 3
+``ring_in``, ``ring_out``  both   ring serial input and output
+``bist_*``                both   BIST bus, below
+``scan_en``               in     scan shift enable
+``test_mode``             in     test mode
+``scan_in[15:0]``         in     chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``
+``scan_out[15:0]``        out    scan chain outputs
+========================  =====  ==================================================
+
+The lanes transfer at a rising edge where ``rec_valid`` is not zero and
+``rec_hold`` is low. Lane 1 is only valid with lane 0. A hit record in lane 0
+is older than one in lane 1 of the same region. When ``rec_merge`` is high
+both lanes are valid and hold the first and second slot of one merge record.
+The partition sends its merge records ahead of its hit records.
+
+The edge streams leave from registers one cycle after the window update
+(stage 3). ``edge_w_clear`` is high for one cycle, in the cycle in which an
+edge hit processed at the same time would have been sent. A jump is signalled
+by the hit itself (its step is seen by the copy), so ``clear`` is only needed
+for the idle limit and is also high for a BIST end. When ``edge_w_room`` is
+low, region 0 lowers ``mx_ready`` at its next update, and the same holds for
+region 3 and ``edge_e_room``.
+
+Readiness
+---------
+
+``mx_ready[r]`` is driven by a register. It is low while the core reset is
+asserted, until the core has loaded its configuration after a reset, while a
+BIST is held or running, and while any of these holds:
+
+- the ring's hits plus those in stages 0 to 3 reach 240;
+- the merge queue's entries plus the hits in stages 0 to 2, plus one, exceed
+  its depth of six entries (an entry holds the one or two merge records of
+  one hit);
+- for regions 0 and 3, the matching ``edge_*_room`` is low.
+
+``rec_hold`` from the top and ``edge_*_room`` are driven by registers of the
+top. The top lowers ``edge_*_room`` while its border merge queue for that
+side has fewer free entries than the border merges that can still arrive
+from hits already accepted or about to be.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` from ``ring_in`` through six stations to
+``ring_out``: the top's west station (number 0), partitions 0 to 3 (numbers 1
+to 4, that is ``1 + part_id``), and the top's east station (number 5). Each
+station delays the stream by one ``ring_clk`` cycle. The line idles at 0.
+A frame has 29 bits, sent in this order:
+
+========  ====  =============================================================
+Field     Bits  Meaning
+========  ====  =============================================================
+start     1     always 1
+station   4     station number; 15 is a broadcast write to every station
+write     1     1 for a write, 0 for a read
+address   6     register address
+data      16    write data, or read data filled in by the station, MSB first
+ack       1     sent as 0; set to 1 by the station that took the frame
+========  ====  =============================================================
+
+A station takes a frame addressed to its number, or a broadcast write. For a
+read it replaces the data bits with the register's value as they pass. A
+read of an unused address returns 0 and is acknowledged. A broadcast read is
+taken by no station and returns the host's own data with ack 0. Frames must be
+separated by at least one idle bit.
+
+Registers of every station:
+
+=========  ================  ======  ================================================
+Address    Name              Access  Meaning
+=========  ================  ======  ================================================
+0x00       ``ID``            r       [15:8] 0x48, [7:4] station number, [3:0] 1
+0x01       ``CONFIG``        rw      [1:0] ``W - 1``, [15:4] ``idle_limit`` in core
+                                     cycles; reset 0x2003 (``W`` = 4, 512 cycles).
+                                     Triplicated (partitions and west station).
+0x02       ``APPLY``         rw      write bit 0 = 1: send ``CONFIG`` to the core.
+                                     Read: [0] apply pending, [1] core loaded
+0x03       ``TMR_MASK``      rw      [2:0] copies of ``CONFIG`` that a write
+                                     updates; reset 7
+0x04       ``SEU_COUNT``     rw      cycles in which scrubbing corrected a bit,
+                                     saturating at 0xFFFF; a write clears it
+0x05       ``SNAPSHOT``      rw      write bit 0 = 1: copy the core's status into
+                                     the status registers. Read: [0] pending
+=========  ================  ======  ================================================
+
+Status registers of a partition (values of the last snapshot):
+
+=============  =====================  ============================================
+Address        Name                   Meaning
+=============  =====================  ============================================
+0x08 + r       ``UNCLUSTERED[r]``     hits of region ``r`` given label 15,
+                                      saturating at 0xFFFF
+0x0C + r       ``MALFORMED[r]``       malformed hits dropped by region ``r``,
+                                      saturating
+0x10           ``BIST_FAIL``          [3:0] ring SRAM ``r`` failed the last BIST
+=============  =====================  ============================================
+
+The west station also has:
+
+=========  ================  ======  ================================================
+Address    Name              Access  Meaning
+=========  ================  ======  ================================================
+0x06       ``BIST_CTRL``     rw      write bit 0 = 1: start a BIST. Read: [0]
+                                     start pending
+0x08       ``BIST_STATUS``   r       (snapshot) [0] running, [1] done, [2] any
+                                     failure, [4:3] output FIFO SRAM 0 and 1 failed
+0x09       ``BIST_PARTS``    r       (snapshot) bit ``4p + r``: ring SRAM ``r`` of
+                                     partition ``p`` failed
+=========  ================  ======  ================================================
+
+The east station has ``ID`` and two status registers, with ``SNAPSHOT``:
+0x08 ``WORDS_OUT`` (output words sent, modulo 65536) and 0x09
+``MERGE_WORDS`` (merge records sent, modulo 65536). It has no ``CONFIG``.
+
+The same ``CONFIG`` must be written to all five stations that have one, for
+example by a broadcast write followed by a broadcast write of ``APPLY``.
+
+Triplication
+~~~~~~~~~~~~
+
+``CONFIG`` is held in three copies. Reads and the apply use the bitwise
+majority. In every ``ring_clk`` cycle each copy that differs from the majority
+is rewritten, and ``SEU_COUNT`` counts the cycle. ``TMR_MASK`` lets a test
+write fewer than three copies, so that a corrupted copy can be made and its
+correction observed.
+
+Apply and status handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An apply copies the majority of ``CONFIG`` into a held register and raises a
+request level. The core synchronizes the request, captures the held register
+in one cycle, and raises an acknowledge, which the ring synchronizes. The
+request then falls, and the acknowledge follows. The held register and the
+request change only while no apply is in progress (request and synchronized
+acknowledge both low). A write of ``APPLY`` during an apply is remembered and
+started once the apply ends. A new configuration takes effect for hits that
+reach the window stage after the capture.
+
+A snapshot works the same way in the other direction: the core copies its
+counters into held registers, the ring captures them after the synchronized
+acknowledge. ``BIST_CTRL`` crosses as an apply does and starts the BIST
+controller once.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+every partition and in the top. In test mode the synchronizers are bypassed.
+Both resets must be asserted together at power-up for at least four cycles of
+each clock, with both clocks running.
+
+Core reset alone (``rst_n``): windows, label tables, merge suppression,
+pipelines, rings, merge queues, border copies and queues, the event builder,
+the output FIFO and the BIST controller return to empty or idle, and every
+``mx_ready`` and ``ser_valid`` is low. The ring stations and their
+configuration are untouched. After the reset ends, each partition and the top
+ask the ring for a reload, and the ring stations answer it as an apply of the
+held register, unchanged. The ports open once the core has captured it, a few
+``ring_clk`` cycles later. Counters in the core are cleared.
+
+Ring reset alone (``ring_rst_n``): the stations' frame logic, ``CONFIG``
+copies, ``TMR_MASK``, ``SEU_COUNT`` and status copies return to their reset
+values. ``ring_out`` is low while the ring reset is asserted. The held
+register and the request are not changed asynchronously: an apply in progress
+completes with the data it started with, and only then does the held register
+return to the reset value of ``CONFIG``. The core keeps the configuration that
+it has applied, so traffic goes on.
+
+BIST
+----
+
+A BIST start, from ``BIST_CTRL``, makes the top raise ``bist_hold``. Every
+``mx_ready`` falls, the rings release all their hits, and the top waits until
+every partition reports ``bist_idle`` and its own queues, event builder and
+output FIFO are empty and the last word has been taken by the serializer.
+Then the top raises ``bist_mode`` and runs a March C- test, with a solid and
+then a checkerboard data background, on all eighteen SRAMs at once, over
+their BIST ports, at the core clock. Each partition compares its own four
+SRAMs' read data with ``bist_expect`` when ``bist_check`` is high, two cycles
+after the read was sent, and keeps a sticky failure bit for each SRAM. At the
+end the top pulses ``bist_clear``, which clears windows, label tables, ring
+pointers, merge queues and suppression as a core reset does, while the
+configuration and the failure bits are kept. ``bist_mode`` and ``bist_hold``
+then fall, and the ports open. The failure bits are read through a snapshot.
+
+BIST ports of ``hcl_part``:
+
+====================  =====  ================================================
+Port                  Dir    Meaning
+====================  =====  ================================================
+``bist_hold``         in     lower every ``mx_ready``, drain the rings
+``bist_mode``         in     the SRAMs' BIST ports are selected
+``bist_men``          in     memory enable, both ports
+``bist_wen``          in     write enable, port A
+``bist_ren``          in     read enable, port B
+``bist_addr[7:0]``    in     address, both ports
+``bist_wdata[31:0]``  in     write data
+``bist_expect[31:0]`` in     expected read data
+``bist_check``        in     compare the read data registered this cycle
+``bist_clear``        in     one-cycle clear at the end of a BIST
+``bist_idle``         out    pipelines, rings, queues, lanes and edge
+                             registers are empty
+``bist_fail[3:0]``    out    sticky failure bits, cleared at a BIST start
+====================  =====  ================================================
