@@ -49,7 +49,7 @@ more is a jump, and it clears the region's window and label table before the
 hit is processed.
 
 Each region keeps a window of its last ``D`` accepted, well-formed hits
-(``D`` = 8), newest first, each with a valid bit. For a window entry ``e``
+(``D`` = 6), newest first, each with a valid bit. For a window entry ``e``
 the age is ``d = (ts_new - ts_e) mod 512``, taken when the new hit is
 processed. An entry with ``d >= 256`` is invalid from then on. An entry is
 also cleared by a jump, by the idle limit and by a reset or BIST end. It is
@@ -109,6 +109,11 @@ with a hit less than ``W`` crossings before (or after) the new hit, since two
 generations of one label lie at least ``W`` crossings apart. Own-window
 labels are always in the before mask, and the new hit's own label is never in
 a mask of its own region.
+
+A window holds only the last ``D`` hits of its region, so a touching pair is
+missed when the region of the earlier hit accepts ``D`` or more hits before the
+later hit is processed. Within one region the later hit then gets a new label,
+and across a region border no merge record is sent.
 
 A hit of double column 0 can only touch its western neighbor and a hit of
 double column 15 only its eastern neighbor, so one hit causes at most two
@@ -184,7 +189,7 @@ ports. A cycle with ``mx_valid`` high and ``mx_ready`` low does not count, so
 back-pressure never clears a window. When the count reaches ``idle_limit``,
 the region clears its window, its label table and its merge suppression, and
 releases every hit in its ring. ``idle_limit`` must be set below the number of
-core cycles in 256 crossings.
+core cycles in 256 crossings. An ``idle_limit`` of 0 turns the idle clear off.
 
 Ports of ``hcl_top``
 --------------------
@@ -319,7 +324,8 @@ Address    Name              Access  Meaning
 =========  ================  ======  ================================================
 0x00       ``ID``            r       [15:8] 0x48, [7:4] station number, [3:0] 1
 0x01       ``CONFIG``        rw      [1:0] ``W - 1``, [15:4] ``idle_limit`` in core
-                                     cycles; reset 0x2003 (``W`` = 4, 512 cycles).
+                                     cycles, [3:2] read as 0; reset 0x2003 (``W`` = 4,
+                                     512 cycles).
                                      Triplicated (partitions and west station).
 0x02       ``APPLY``         rw      write bit 0 = 1: send ``CONFIG`` to the core.
                                      Read: [0] apply pending, [1] core loaded

@@ -1,7 +1,7 @@
 package hcl_pkg;
 
   // window and labels
-  localparam int WINDOW_DEPTH = 8;
+  localparam int WINDOW_DEPTH = 6;
   localparam int LABELS = 16;
   localparam logic [3:0] LABEL_NONE = 4'd15;
 

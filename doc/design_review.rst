@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before any design work, and a second set of cases was
+worked through the plan later. Each row gives the failing case, its severity,
+the fix in the specification or the reason for none, and the testbench run or
+flow run that covers it. Testbench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Merge records take output slots: one merge per 20 hits gives 1.90 hits
+       per cycle, and a cluster six rows high across a border repeated one
+       merge three times.
+     - serious
+     - Throughput is measured in hits per cycle on a workload whose clusters
+       stay inside regions. Clustered traffic is measured in records per
+       cycle. Repeated merges for the same label pair and generation are
+       suppressed.
+     - ``test=workload`` (hits per cycle), ``test=clustered`` (records per
+       cycle), the repeated-merge case of ``test=directed``
+   * - A label was reused while hits holding it still waited in the ring.
+     - serious
+     - A label is reused only when its last hit is ``W`` or more crossings
+       older. The receiver separates generations by time.
+     - ``test=directed`` (more than 15 clusters within ``W``, label reuse)
+   * - Window entries aged by count matched a hit 515 crossings later.
+     - serious
+     - Entries age by timestamp, are invalid at 256 crossings, and are cleared
+       by the idle limit, which is shorter than half the wrap.
+     - ``test=directed`` (quiet region across the wrap)
+   * - A window of eight hides a touching pair when the neighbor sends eight
+       hits in between.
+     - serious
+     - None in the logic, because the window holds the last eight hits. The
+       loss is stated in the specification and the model.
+     - ``test=directed`` (window loss case)
+   * - A same-cycle pair of neighboring hits gave two merges.
+     - moderate
+     - The western hit alone compares a same-cycle pair, inside partitions and
+       at borders. Neighbor compares use the windows as they stood.
+     - ``test=directed`` (same-cycle pairs inside and across borders)
+   * - Bounding boxes over-match runs of three or four pixels.
+     - moderate
+     - Decode to a first row and a 3 by 2 mask, and match on masks.
+     - ``test=directed`` (L- and S-shaped runs)
+   * - Ready fell after the pipeline was committed, so accepted hits had no
+       ring slot.
+     - serious
+     - Nothing after the handshake stalls. Ready is a register computed from
+       thresholds that count every hit in flight.
+     - ``test=backpressure``
+   * - One hit could owe 17 merge records at one border.
+     - serious
+     - Merge records carry label masks, so one hit causes at most two. Queue
+       sizes follow from that worst case.
+     - ``test=directed`` (many labels on both sides of a border)
+   * - BIST started with hits in the rings sent march data as hits.
+     - serious
+     - A BIST start holds the ports and waits until everything is empty. A
+       BIST end clears state as a core reset does.
+     - ``test=bist``
+   * - A ring reset during an apply changed the held configuration.
+     - moderate
+     - Held data and the request change only while no apply is in progress.
+     - ``test=resets``
+   * - The side columns carried about 520 vertical wires against 450 tracks.
+     - serious
+     - Partitions send only edge hit streams. The top rebuilds the edge
+       windows.
+     - partition placement and global route congestion, ``test=clustered``
+       (border merges through the copies)
+   * - The top strip left 28 um beside each FIFO SRAM and measured 44%.
+     - serious
+     - Top utilization is over the strip without channels, and a band of at
+       least 40 um stays on each FIFO SRAM's pin side.
+     - floorplan check script
+   * - The region band runs above the partition average.
+     - moderate
+     - The band is sized from a trial synthesis of one region slice.
+     - floorplan check script (band utilization)
+   * - The locked cell ceilings are twice the estimates.
+     - moderate
+     - None: the locked figure is a ceiling on synthesized cells. The cell
+       count as placed is held to the estimates by the window depth.
+     - cell counts in the README's table
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - One crossing brings a region 300 hits. The ring closes the port, and
+       the head never ages because no later timestamp can enter.
+     - serious
+     - A ring at its threshold releases its head. Idle counts only while
+       ``mx_valid`` is low or a BIST drains, so a stall never clears a window.
+     - ``test=directed`` (300 hits in one crossing)
+   * - With ``W`` = 1, a region that had moved one crossing on cleared an
+       entry that a lagging neighbor still needed.
+     - serious
+     - Entries are cleared only by overwrite, the idle limit, a jump or an age
+       of 256 crossings.
+     - ``test=directed`` (slower neighbor)
+   * - A gap of more than half the timestamp range was read as a hit out of
+       order.
+     - serious
+     - Every step is taken as 0 to 511 crossings forward, and a step of 256
+       or more clears the window.
+     - ``test=directed`` (gap over half the range)
+   * - Ready ignored the partition's merge queues, which could overflow while
+       the output was held.
+     - serious
+     - Each region's ready counts its merge queue's free entries against the
+       hits in stages 0 to 2.
+     - ``test=backpressure`` with merging pairs
+   * - Label 15 acted as a real label and joined unrelated clusters.
+     - serious
+     - Label-15 hits enter the windows and copies invalid and cause no merge.
+     - ``test=directed`` (label 15)
+   * - A label mask with one timestamp could not tell which generation of a
+       neighbor's label was merged.
+     - serious
+     - Separate before and after masks, each naming one generation.
+     - ``test=directed`` (generation case)

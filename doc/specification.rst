@@ -1,0 +1,244 @@
+Design specification
+====================
+
+Weyburn-HCL is the spatio-temporal hit clusterer of a pixel tracker readout
+chip. It sits below the sensor matrix, takes the hits of sixteen matrix
+regions, groups hits that touch in space and time under a cluster label, and
+passes hit and merge records to the serializer as 64-bit words. It is built
+in IHP SG13G2 at 133 MHz as two levels: the partition ``hcl_part``, hardened
+once and placed four times as ``u_part0`` to ``u_part3`` from west to east,
+each serving four regions, and the top ``hcl_top``, which holds the
+partitions and everything that joins them.
+
+What is seen at the ports and registers, including every record format and
+labelling rule, is specified in the Interface specification. This document
+covers the structure, clocking, floorplan, power and test of the design, and
+derives its main sizes and margins.
+
+Data flow
+---------
+
+A hit enters at its region's port on the north edge and passes through a
+fixed pipeline that never stalls once the port has accepted it.
+
+=====  =========================  ==========  ==================================================
+Stage  Unit                       Level       Work
+=====  =========================  ==========  ==================================================
+0      port                       partition   input register, registered ``mx_ready``
+1      decode                     partition   first row, 3 by 2 pixel mask, malformed check
+2      window                     partition   own-window compare, oldest-match pick, label mux
+                                              or allocation, write-back, in one cycle; neighbor
+                                              compares against the neighbor windows
+3      merge formation            partition   masks, suppression, merge queue write; edge
+                                              stream register at the partition's south corner
+4      ring write                 partition   port A of the region's 256x32 SRAM
+5+     ring read                  partition   port B, head entry prefetched into registers,
+                                              released once aged
+4      border copy and compare    top         copies of the edge windows, compare registered
+5      border merge               top         merge record formed
+6      event builder input        top         border merge queue write
+=====  =========================  ==========  ==================================================
+
+Each partition sends its records on two 32-bit lanes to the event builder in
+the top, which packs them two per word into the output FIFO (two 256x32 SRAMs
+side by side, 64 bits by 256) and sends the words to the serializer on the
+south edge. Merge records go first at every arbiter, so a merge record always
+leaves before the hit that caused it, which still waits in its ring.
+
+The window update is the one loop that must close in one cycle. Decode
+precomputes the new hit's dilated mask, and window entries store their own
+masks, so only the own-window compare, the oldest-match pick, the 4-bit label
+mux or allocation and the write-back stay in the loop. Neighbor compares
+produce merge records only, so they are registered and lie outside the loop.
+
+The 256-bit edge windows never leave a partition. Each partition sends only
+the edge hit streams of its regions 0 and 3 (hit, label, allocation and clear
+flags) to its south corners, and the top rebuilds each edge window beside the
+border compare by the same update rule. Both sides of a border therefore lag
+their regions by the same two cycles, and a compare at stage 4 against the
+copies sees what a compare at stage 2 against the windows would have seen.
+
+Throughput
+----------
+
+Each region port takes one hit per cycle in bursts. The output carries one
+64-bit word per cycle, which is two hit records, so the chip sustains two hits
+per cycle. Merge records take output slots, so the throughput target is
+measured as hits per cycle on the sustained workload, in which all sixteen
+ports burst and clusters stay inside their regions and never join two labels.
+Clustered traffic across regions is measured in records per cycle, and its
+hits per cycle are reported.
+
+Ports never stall the pipeline. Each ``mx_ready`` is a register computed from
+thresholds that count every hit in flight, as the Interface specification's
+section on readiness states, so the serializer's back-pressure reaches the
+ports only through ring, merge queue and border queue room.
+
+Merge records and queue sizes
+-----------------------------
+
+A merge record carries label masks, so the number of records that one hit can
+cause is small and fixed. A hit touches its western neighbor only from double
+column 0 and its eastern neighbor only from double column 15, so it causes at
+most one own-region record and one neighbor record. Each region's merge queue
+holds six entries, each with the one or two records of one hit. Before a port
+accepts a hit it must find room for that hit and for every hit in stages 0 to
+2, at most four entries, which leaves two entries of slack for a queue that
+the output is draining.
+
+At the top, each border has a queue for each side, of eight records. A border
+record is formed for an edge hit at stage 5 and written at stage 6. The
+partition registers ``edge_*_room`` once more before its registered
+``mx_ready``, so after the last cycle in which the top keeps room high, up to
+ten records can still arrive: from hits in stages 0 to 5, from the hit that
+the registered ``mx_ready`` can still accept, and from the two room registers.
+The top therefore keeps room high only while its queue count and the records
+in its own stages 3 to 5 add up to at most one. A region whose every hit makes
+a border merge is then held to about half the port rate, while a queue never
+overflows.
+
+Clocks and modes
+----------------
+
+============  ============  =========  ==========
+Clock         Port          ``func``   ``shift``
+============  ============  =========  ==========
+``clk``       ``clk``       7.5 ns     40 ns
+``ring_clk``  ``ring_clk``  50 ns      40 ns
+============  ============  =========  ==========
+
+The two clocks are asynchronous. The modes are ``func`` (``scan_en`` = 0,
+``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1), each
+with a setup uncertainty of 0.2 ns, a hold uncertainty of 0.05 ns and 5%
+on-chip variation on cells and nets. Clock gates are the kit's
+``sg13g2_slgcp_1`` behind the wrapper ``hcl_clock_gate``, with the test enable
+driven by ``scan_en`` or ``test_mode``. Every crossing between the clocks is a
+two-flop synchronizer (``hcl_sync``) or held data qualified by one, and is
+bounded by a maximum delay of one core period.
+
+Port budgets
+~~~~~~~~~~~~
+
+Top budgets are counted from the mean clock arrival at the registers, in
+``func``. The partition's budgets follow from the top's.
+
+=================  =============  ==========================================
+Interface          Top budget     Partition budget
+=================  =============  ==========================================
+``mx_*``           4.9 ns         the top's plus the wire from pin to the
+                                  partition's north edge
+``ser_*``          3.0 ns         none (top only)
+``ring_in``        22 ns          register to register through the top
+``ring_out``       22 ns          register to register through the top
+``rec_*``          none           register to register across the top
+``edge_*``         none           register to register across the top
+``bist_*``         none           registered on both sides
+=================  =============  ==========================================
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Each is asserted asynchronously and released through ``hcl_reset_sync``
+in every partition and in the top, which passes the pin through in test mode.
+What each reset alone does is specified in the Interface specification.
+
+Memories
+--------
+
+All eighteen memories are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 by
+136.97 um, signal pins on Metal2 along the bottom edge, supply pins on
+Metal4), each behind ``hcl_sram_2p`` with its BIST port, ``A_DLY`` and
+``B_DLY`` tied high. Port A writes and port B reads. Read data leaves the
+macro about 5.3 ns after the clock at the slow corner, so it goes straight
+into a register. A FIFO never reads an address in the cycle in which it is
+written. Macros are placed R0 or MX only.
+
+Floorplan
+---------
+
+Utilization is standard-cell area over the placeable area, measured at the
+floorplan with scan flops in and before the clock tree. In a partition the
+placeable area is the core less the SRAM footprints. At the top it is the
+strip below the partitions less the FIFO SRAMs, without the channels. The
+targets are 46% in the partitions and 52% at the top.
+
+Partition
+~~~~~~~~~
+
+From north to south the partition holds a band with the four region slices
+from west to east, so that window buses cross only between neighboring slices
+and never over an SRAM. Below it the four SRAMs stack in the middle in two
+pairs that face a shared logic row (the upper macro of each pair R0 with its
+pins down, the lower one MX with its pins up), with each ring's controller and
+read registers in that row. Two side columns west and east of the stack carry
+the ring write and read buses, the edge hit streams to the south-west and
+south-east corners, and the output arbiter toward the south edge.
+
+========================  =========  =========================================
+Pins                      Edge       Place
+========================  =========  =========================================
+``mx_*`` of region r      north      above slice r
+``rec_*``, ``bist_*``     south      centre
+``scan_*``, ``clk``,      south      centre
+``rst_n``, ``part_id``
+``edge_w_*``              south      west corner
+``edge_e_*``              south      east corner
+``ring_in``               west
+``ring_out``              east
+========================  =========  =========================================
+
+The partition routes signals on Metal1 to Metal5. Its grid has horizontal
+straps on Metal5, which cross the SRAMs' Metal4 supply pins, and vertical
+straps on TopMetal1, which are its supply pins.
+
+Top
+~~~
+
+The partitions stand in a row along the north edge with channels of at most
+30 um. Below them a strip holds the border compares with their edge-window
+copies below each channel mouth, the two FIFO SRAMs under ``u_part1`` and
+``u_part2`` with the event builder between them and the output register at the
+south-centre pins, the west ring station and BIST controller at the west end,
+and the east station at the east end. Each FIFO SRAM has at least 40 um of
+logic rows on its pin side; where that band and 52% cannot both hold, the band
+wins. The outline is about 3.5 to 1.
+
+Power
+-----
+
+The design has one supply, VDD and VSS. The top grid is on TopMetal1 and
+TopMetal2 and joins each partition from TopMetal2 down to its TopMetal1 pins.
+Supply enters through five taps per rail on TopMetal2: three on the south
+edge, one at the west end and one at the east end.
+
+Static drop must be at most 2% per rail at 1.25 times peak load, which is
+1.6% at peak load. Peak is the power workload, in which all sixteen ports
+burst and the output runs at full rate. The drops of the two levels add, so
+each level is held to 0.8% at peak, and the sum of the two levels' worst
+drops, scaled by 1.25, to 2%.
+
+Decap covers at least 5% of the row area and is inserted before detailed
+routing. Every other site gets plain filler. Spare groups (two scan flops,
+two NAND2, two NOR2, two inverters and one mux2, with their inputs tied) lie
+on a grid of at most 200 um, so that every cell has one within 150 um.
+
+Test
+----
+
+Both levels have full scan, with chains per clock domain of at most about 500
+flops, stitched by placement after a first global placement, none ending on a
+synchronizer's first stage. A partition has fifteen ``clk`` chains and one
+``ring_clk`` chain, and the top fifteen and one of its own besides the
+partitions' 64, all brought to the south edge. Scan shift runs at 25 MHz in
+``shift`` mode. The memory BIST is run over the register ring on all eighteen
+SRAMs at once, as the Interface specification describes.
+
+Size
+----
+
+The window depth is the parameter that moves the size most. It is planned at
+eight and may be set from six to ten after the first synthesis, so that the
+design comes nearest 18,000 cells per partition and 13,000 at the top, 85,000
+as placed. At depth ``d`` a window holds ``d`` entries of 32 bits: timestamp
+(9), label (4), first row (8), double column (4), pixel mask (6) and valid (1).
