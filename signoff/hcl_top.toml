@@ -1,0 +1,34 @@
+include = "signoff/hcl_top.limits.toml"
+design = "designs/hcl_top.json"
+patience = 4
+
+[vars]
+part = "build/hcl_part"
+
+[files]
+synth = "build/hcl_top/synth.v"
+def = "build/hcl_top/6_final.def"
+gds = "build/hcl_top/6_final_merged.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "hcl_part"
+lef = "$part/hcl_part.lef"
+gds = "$part/6_final.gds"
+lib = { slow = "$part/hcl_part_slow.lib", typical = "$part/hcl_part_typ.lib", fast = "$part/hcl_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hcl_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hcl_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
