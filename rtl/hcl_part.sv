@@ -85,6 +85,8 @@ module hcl_part
   logic [7:0]  sram_bist_addr;
   logic [31:0] sram_bist_wdata;
   logic [31:0] expect_data;
+  logic [31:0] expect_late;
+  logic        check_late;
   logic        check;
   logic        west_room;
   logic        east_room;
@@ -117,6 +119,19 @@ module hcl_part
       west_room <= edge_w_room;
       east_room <= edge_e_room;
     end
+  end
+
+  // the rings register the bist bus once more beside their macros, so the compare waits one cycle too
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      check_late <= 1'b0;
+    end else begin
+      check_late <= check;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expect_late <= expect_data;
   end
 
   // station and configuration
@@ -262,8 +277,8 @@ module hcl_part
     .clk        (clk),
     .rst_n      (core_rst_n),
     .bist_hold  (hold),
-    .bist_check (check),
-    .bist_expect(expect_data),
+    .bist_check (check_late),
+    .bist_expect(expect_late),
     .read_data  (bist_rdata),
     .bist_fail  (bist_fail)
   );

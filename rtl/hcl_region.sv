@@ -141,6 +141,7 @@ module hcl_region
   // occupancy and readiness
   logic [7:0] ring_count;
   logic [7:0] ring_count_next;
+  logic [7:0] occupancy_bound;
   logic [2:0] queue_next;
   logic [2:0] pending_next;
   logic       ready_next;
@@ -168,10 +169,9 @@ module hcl_region
     end
   end
 
+  // the hit word is taken every cycle and qualified by port_valid, so mx_valid gates nothing at the port
   always_ff @(posedge clk) begin
-    if (accept) begin
-      port_hit <= mx_hit;
-    end
+    port_hit <= mx_hit;
   end
 
   // stage 1
@@ -414,7 +414,7 @@ module hcl_region
     .alloc_ts(hit_ts),
     .alloc_jump(window_jump),
     .release_all(idle_stage1),
-    .force_release(hold || idle_reached || ring_count == 8'(LIMIT)),
+    .force_release(hold || idle_reached || 9'(ring_count) + 9'(port_valid) >= 9'(LIMIT)),
     .write_valid(write_valid),
     .write_record(write_record),
     .hit_valid(hit_valid),
@@ -470,8 +470,10 @@ module hcl_region
     end
   end
 
-  // occupancy: ring hits plus hits in stages 0 to 3
-  assign ring_count_next = ring_count + 8'(accept) - 8'(dropped) - 8'(hit_take);
+  // occupancy: ring hits plus hits in stages 1 to 3, with the stage-0 hit added from port_valid
+  // ready assumes that a hit is taken whenever it is offered, so mx_valid stays off the count paths
+  assign ring_count_next = ring_count + 8'(port_valid) - 8'(dropped) - 8'(hit_take);
+  assign occupancy_bound = ring_count_next + 8'(mx_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -485,9 +487,9 @@ module hcl_region
 
   // merge queue entries and the hits that can still become one
   assign queue_next = queue_count + 3'(push) - 3'(entry_done);
-  assign pending_next = 3'(accept) + 3'(port_valid) + 3'(window_update);
+  assign pending_next = 3'(mx_ready) + 3'(port_valid) + 3'(window_update);
 
-  assign ready_next = cfg_loaded && !hold && !clear && room && ring_count_next < 8'(LIMIT) && 4'(queue_next) + 4'(pending_next) < 4'(QUEUE);
+  assign ready_next = cfg_loaded && !hold && !clear && room && occupancy_bound < 8'(LIMIT) && 4'(queue_next) + 4'(pending_next) < 4'(QUEUE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -497,9 +499,9 @@ module hcl_region
     end
   end
 
-  assign idle = ring_count == 8'd0 && queue_count == 3'd0 && !idle_stage0 && !idle_stage1 && !result_clear && !edge_valid && !edge_clear;
+  assign idle = ring_count == 8'd0 && !port_valid && queue_count == 3'd0 && !idle_stage0 && !idle_stage1 && !result_clear && !edge_valid && !edge_clear;
 
-  ring_kept: assert property (@(posedge clk) disable iff (!rst_n) ring_count <= 8'(LIMIT))
+  ring_kept: assert property (@(posedge clk) disable iff (!rst_n) 9'(ring_count) + 9'(port_valid) <= 9'(LIMIT))
     else $error("ring and stages hold more than the limit");
 
   reservation_kept: assert property (@(posedge clk) disable iff (!rst_n) 4'(queue_count) + 4'(decode_valid) + 4'(port_valid) + 4'(result_valid) <= 4'(QUEUE))

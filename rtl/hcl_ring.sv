@@ -62,6 +62,30 @@ module hcl_ring (
   logic [2:0]                    prefetch_count;
   logic [2:0]                    prefetch_demand;
 
+  // bist bus, registered again beside the macro because the partition's input registers lie far from it
+  logic        local_bist_men;
+  logic        local_bist_wen;
+  logic        local_bist_ren;
+  logic [7:0]  local_bist_addr;
+  logic [31:0] local_bist_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_bist_men <= 1'b0;
+      local_bist_wen <= 1'b0;
+      local_bist_ren <= 1'b0;
+    end else begin
+      local_bist_men <= bist_men;
+      local_bist_wen <= bist_wen;
+      local_bist_ren <= bist_ren;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    local_bist_addr <= bist_addr;
+    local_bist_wdata <= bist_wdata;
+  end
+
   hcl_sram_2p u_sram (
     .clk(clk),
     .write_enable(write_valid),
@@ -71,11 +95,11 @@ module hcl_ring (
     .read_addr(fetch_pointer),
     .read_data(read_data),
     .bist_mode(bist_mode),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata)
+    .bist_men(local_bist_men),
+    .bist_wen(local_bist_wen),
+    .bist_ren(local_bist_ren),
+    .bist_addr(local_bist_addr),
+    .bist_wdata(local_bist_wdata)
   );
 
   // group aging
