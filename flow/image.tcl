@@ -1,0 +1,19 @@
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set stage $::env(STAGE)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+if {$level eq "hcl_top"} {
+    read_lef $::env(PART_RESULTS)/hcl_part.lef
+}
+read_def $results/$stage.def
+
+# cells and macros, without the supply straps that would hide them
+save_image -resolution 1.0 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Regions true} \
+    $results/$stage.png

@@ -1,0 +1,498 @@
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set stage $::env(STAGE)
+set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$results/$stage.def"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.sdc"}]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source flow/settings_$level.tcl
+source flow/scan_twins.tcl
+
+set failures 0
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+proc pass {message} {
+    puts "ok   $message"
+}
+
+# design
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/$sram_master.lef
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
+if {$level eq "hcl_top"} {
+    read_lef $::env(PART_RESULTS)/hcl_part.lef
+    read_liberty $::env(PART_RESULTS)/hcl_part.lib
+}
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+lassign $core_margin margin_x margin_y
+set core [odb::Rect]
+$core init [expr {[$die xMin] + round($margin_x * $dbu)}] [expr {[$die yMin] + round($margin_y * $dbu)}] \
+    [expr {[$die xMax] - round($margin_x * $dbu)}] [expr {[$die yMax] - round($margin_y * $dbu)}]
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+proc area_um2 {box} {
+    return [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+}
+proc overlap_um2 {a b} {
+    set dx [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+    set dy [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+    if {$dx <= 0 || $dy <= 0} {
+        return 0.0
+    }
+    return [expr {[um $dx] * [um $dy]}]
+}
+
+# constraints: every query of the SDC must find something
+set unmatched {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+    rename $command sdc_$command
+    proc $command {args} [string map [list COMMAND $command] {
+        set found [sdc_COMMAND {*}$args]
+        if {![llength $found]} {
+            lappend ::unmatched "COMMAND $args"
+        }
+        return $found
+    }]
+}
+set mode func
+read_sdc $sdc_file
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+    rename $command {}
+    rename sdc_$command $command
+}
+if {[llength $unmatched]} {
+    fail "sdc: [llength $unmatched] queries match nothing: [join $unmatched {; }]"
+} else {
+    pass "sdc: every query matches"
+}
+
+# unconstrained endpoints
+sta::with_output_to_variable setup_text {check_setup -verbose}
+if {[string trim $setup_text] ne ""} {
+    fail "timing setup:\n$setup_text"
+} else {
+    pass "timing setup: no unconstrained endpoint, missing delay or loop"
+}
+
+# cells and macros
+set macros {}
+set cell_area 0.0
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {![$master isFiller] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+        set cell_area [expr {$cell_area + [area_um2 [$inst getBBox]]}]
+        lappend cells $inst
+    }
+}
+
+# macros: placed, legal, unrotated, apart and with a halo
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "macro $name leaves the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        fail "macro $name is off the manufacturing grid"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+        fail "macro $name is placed [$inst getOrient], not R0 or MX"
+    }
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        fail "macro $name has no halo"
+        continue
+    }
+    set keep_out [odb::Rect]
+    $keep_out init [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]
+    foreach cell $cells {
+        if {[overlap_um2 [$cell getBBox] $keep_out] > 0} {
+            fail "cell [$cell getName] lies in the keep-out of $name"
+            break
+        }
+    }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set a [lindex $macros $i]
+        set b [lindex $macros $j]
+        if {[overlap_um2 [$a getBBox] [$b getBBox]] > 0} {
+            fail "macros [$a getName] and [$b getName] overlap"
+        }
+    }
+}
+pass "macros: [llength $macros] checked for place, grid, orientation, overlap and halo"
+
+# rows beside macros: none, or at least the least row width
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set width [um [expr {[$box xMax] - [$box xMin]}]]
+    if {$width < $min_row_width} {
+        fail "row [$row getName] is [format %.2f $width] um wide, under $min_row_width um"
+    }
+}
+
+# utilization by the plan: cells over the placeable area less the srams
+set sram_area 0.0
+set part_bottom [$core yMax]
+foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    if {$master eq $sram_master} {
+        set sram_area [expr {$sram_area + [area_um2 [$inst getBBox]]}]
+    } elseif {$level eq "hcl_top" && $master eq $part_master} {
+        set part_bottom [expr {min($part_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+# the floorplan must sit on the target, and placement may add up to ten points of repair buffers and sizing
+if {[string match 1_* $stage]} {
+    set lowest [expr {$utilization - 0.02}]
+    set highest [expr {$utilization + 0.02}]
+} else {
+    set lowest [expr {$utilization - 0.02}]
+    set highest [expr {$utilization + 0.10}]
+}
+if {$level eq "hcl_part"} {
+    set free_area [expr {[area_um2 $core] - $sram_area}]
+} else {
+    set free_area [expr {[um [expr {[$core xMax] - [$core xMin]}]] * [um [expr {$part_bottom - [$core yMin]}]] - $sram_area}]
+}
+set achieved [expr {$cell_area / $free_area}]
+set message [format "utilization %.1f%%, allowed %.0f%% to %.0f%%: %.0f um2 of cells over %.0f um2" \
+    [expr {100 * $achieved}] [expr {100 * $lowest}] [expr {100 * $highest}] $cell_area $free_area]
+if {$achieved < $lowest || $achieved > $highest} {
+    fail $message
+} else {
+    pass $message
+}
+
+# the partition's region band
+if {$level eq "hcl_part"} {
+    set row_height 3.78
+    set band_height [expr {round([um [expr {[$core yMax] - [$core yMin]}]] * $band_share / $row_height) * $row_height}]
+    set band [odb::Rect]
+    $band init [$core xMin] [expr {[$core yMax] - round($band_height * $dbu)}] [$core xMax] [$core yMax]
+    set band_cells 0.0
+    foreach cell $cells {
+        set band_cells [expr {$band_cells + [overlap_um2 [$cell getBBox] $band]}]
+    }
+    set band_share [expr {$band_cells / [area_um2 $band]}]
+    set band_limit 0.70
+    set message [format "region band utilization %.1f%%, limit %.0f%%" [expr {100 * $band_share}] [expr {100 * $band_limit}]]
+    if {$band_share > $band_limit} {
+        fail $message
+    } else {
+        pass $message
+    }
+}
+
+# pin sides
+proc side_of {box} {
+    global die
+    set gaps [list \
+        [expr {[$box yMin] - [$die yMin]}] south \
+        [expr {[$die yMax] - [$box yMax]}] north \
+        [expr {[$box xMin] - [$die xMin]}] west \
+        [expr {[$die xMax] - [$box xMax]}] east]
+    set best [lindex $gaps 0]
+    set side [lindex $gaps 1]
+    foreach {gap name} $gaps {
+        if {$gap < $best} {
+            set best $gap
+            set side $name
+        }
+    }
+    return $side
+}
+if {$level eq "hcl_part"} {
+    set sides {
+        mx_* north edge_w_* south edge_e_* south ring_in west ring_out east
+        rec_* south bist_* south scan_* south clk south rst_n south part_id* south
+    }
+} else {
+    set sides {
+        mx_* north ser_* south clk south rst_n south scan_* south test_mode south
+        ring_clk west ring_rst_n west ring_in west ring_out east
+    }
+}
+set misplaced {}
+set half_width [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        lappend misplaced "$name unplaced"
+        continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set side [side_of $box]
+    foreach {pattern wanted} $sides {
+        if {[string match $pattern $name]} {
+            if {$side ne $wanted} {
+                lappend misplaced "$name on $side"
+            }
+            break
+        }
+    }
+    if {$level eq "hcl_part" && [regexp {^mx_(valid|ready)\[(\d+)\]$|^mx_hit\[(\d+)\]$} $name -> kind region bit]} {
+        if {$bit ne ""} {
+            set region [expr {$bit / 24}]
+        }
+        set slice [expr {[um [expr {[$core xMax] - [$core xMin]}]] / 4}]
+        set x [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]] - [um [$core xMin]]}]
+        if {$x < $region * $slice || $x > ($region + 1) * $slice} {
+            lappend misplaced "$name outside region slice $region"
+        }
+    }
+    if {[string match edge_w_* $name] && ([$box xMin] + [$box xMax]) / 2 > $half_width} {
+        lappend misplaced "$name not at the south-west corner"
+    }
+    if {[string match edge_e_* $name] && ([$box xMin] + [$box xMax]) / 2 < $half_width} {
+        lappend misplaced "$name not at the south-east corner"
+    }
+    foreach pin $pins {
+        foreach pin_box [$pin getBoxes] {
+            if {$level eq "hcl_part" && [[$pin_box getTechLayer] getRoutingLevel] > 6} {
+                lappend misplaced "$name on [[$pin_box getTechLayer] getName]"
+            }
+        }
+    }
+}
+if {[llength $misplaced]} {
+    fail "pins: [join $misplaced {, }]"
+} else {
+    pass "pins: every signal pin on its side"
+}
+
+# supply pins
+foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        fail "supply: no $net_name pin"
+        continue
+    }
+    set taps {}
+    foreach pin [$bterm getBPins] {
+        foreach pin_box [$pin getBoxes] {
+            lappend taps [list [[$pin_box getTechLayer] getName] [side_of $pin_box]]
+        }
+    }
+    if {$level eq "hcl_top"} {
+        set counts [dict create south 0 west 0 east 0 north 0]
+        foreach tap $taps {
+            lassign $tap layer side
+            if {$layer ne $top_strap_layer} {
+                fail "supply: $net_name tap on $layer"
+            }
+            dict incr counts $side
+        }
+        if {[dict get $counts south] != 3 || [dict get $counts west] != 1 || [dict get $counts east] != 1 || [llength $taps] != 5} {
+            fail "supply: $net_name taps by side $counts, expected 3 south, 1 west, 1 east"
+        } else {
+            pass "supply: $net_name has five taps on $top_strap_layer"
+        }
+    } else {
+        set layers [lsort -unique [lmap tap $taps {lindex $tap 0}]]
+        if {$layers ne [list $pin_strap_layer]} {
+            fail "supply: $net_name pins on $layers, expected $pin_strap_layer"
+        } else {
+            pass "supply: $net_name pins on $pin_strap_layer"
+        }
+    }
+}
+
+# supply connections
+set open_pins 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_pins
+            if {$open_pins <= 5} {
+                fail "supply: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            }
+        }
+    }
+}
+foreach net_name {VDD VSS} {
+    if {[catch {check_power_grid -net $net_name} result] || $result == 0} {
+        fail "supply: $net_name grid has parts cut off ($result)"
+    }
+}
+if {!$open_pins} {
+    pass "supply: every supply pin is connected"
+}
+
+# routing layers
+set top_layer [lindex [split $signal_layers -] 1]
+if {$level eq "hcl_part" && [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel] > 6} {
+    fail "routing: signal layers reach $top_layer, above Metal5"
+}
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 6} {
+                incr high_wires
+            }
+        }
+    }
+}
+if {$level eq "hcl_part" && $high_wires} {
+    fail "routing: $high_wires signal wires above Metal5"
+} else {
+    pass "routing: signal layers $signal_layers"
+}
+
+# scan chains
+# synchronizer first stages, by the paths that synthesis wrote
+set first_stages {}
+set sync_file [open $results/synchronizers.txt]
+foreach path [split [string trim [read $sync_file]] \n] {
+    if {$path ne ""} {
+        lappend first_stages "$path.stage1"
+    }
+}
+close $sync_file
+set scan_masters [dict values $scan_twins]
+
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                foreach pin {CLK A} {
+                    if {[$driver findITerm $pin] ne "NULL"} {
+                        set next [[$driver findITerm $pin] getNet]
+                        break
+                    }
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# the scan flop whose SCD a net reaches through buffers and inverters, or the scan output port
+proc scan_successor {net} {
+    global scan_masters
+    set pending [list $net]
+    for {set depth 0} {$depth < 16 && [llength $pending]} {incr depth} {
+        set next_nets {}
+        foreach net $pending {
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    return [list port [$bterm getName]]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                set master [[$inst getMaster] getName]
+                if {$pin eq "SCD" && $master in $scan_masters} {
+                    return [list flop $inst]
+                }
+                if {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next_nets [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set pending $next_nets
+    }
+    return {}
+}
+
+set scan_flops 0
+foreach inst $cells {
+    if {[[$inst getMaster] getName] in $scan_masters} {
+        incr scan_flops
+    } elseif {[[$inst getMaster] getName] in [dict keys $scan_twins]} {
+        fail "scan: [$inst getName] is no scan flop"
+    }
+}
+set chained 0
+dict for {domain chains} $scan_chains {
+    foreach chain $chains {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        set net [$bterm getNet]
+        set length 0
+        set last ""
+        set ends ""
+        set domains {}
+        while {$net ne "NULL" && $length <= 4 * $scan_max_length} {
+            set next [scan_successor $net]
+            if {![llength $next]} {
+                break
+            }
+            lassign $next kind object
+            if {$kind eq "port"} {
+                set ends $object
+                break
+            }
+            incr length
+            set last $object
+            lappend domains [clock_port [[$object findITerm CLK] getNet]]
+            set net [[$object findITerm Q] getNet]
+        }
+        incr chained $length
+        set domains [lsort -unique $domains]
+        if {$ends ne "scan_out\[$chain\]"} {
+            fail "scan: chain $chain from scan_in\[$chain\] ends at '$ends' after $length flops"
+            continue
+        }
+        if {$length > $scan_max_length} {
+            fail "scan: chain $chain has $length flops, over $scan_max_length"
+        }
+        if {$domains ne [list $domain]} {
+            fail "scan: chain $chain is clocked by $domains, not $domain alone"
+        }
+        foreach prefix $first_stages {
+            if {[string first $prefix [string map {\\ ""} [$last getName]]] == 0} {
+                fail "scan: chain $chain ends on the synchronizer stage [$last getName]"
+            }
+        }
+        puts "     chain $chain on $domain: $length flops"
+    }
+}
+if {$chained != $scan_flops} {
+    fail "scan: $chained flops in chains, $scan_flops scan flops in the design"
+} else {
+    pass "scan: $scan_flops flops in [llength [concat {*}[dict values $scan_chains]]] chains"
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+}
+puts "check_floorplan: all passed"
