@@ -6,66 +6,180 @@ PART_RTL ?= $(PACKAGES) $(filter-out $(PACKAGES) rtl/hcl_top.sv,$(wildcard rtl/h
 TOP_RTL ?= $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard rtl/hcl_*.sv))
 PART := $(BUILD)/hcl_part
 TOP := $(BUILD)/hcl_top
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
 COMMON_FLOW := flow/read.tcl flow/scan_twins.tcl flow/tracks.tcl
-FLOORPLAN_FLOW := $(COMMON_FLOW) flow/floorplan.tcl flow/scan_swap.tcl
-PLACE_FLOW := $(COMMON_FLOW) flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl
-level_flow = flow/settings_$(1).tcl flow/floorplan_$(1).tcl flow/pins_$(1).tcl flow/grid_$(1).tcl
+TREE_FLOW := $(COMMON_FLOW) flow/constraints_after_tree.tcl flow/report_timing.tcl
+level_flow = flow/settings_$(1).tcl constraints/$(1).sdc
 
-.PHONY: synth-part floorplan-part place-part views-part check-part
-.PHONY: synth-top floorplan-top place-top check-top ci-flow clean-part clean-top
+# content stamps
+# the checkout is laid anew each session while build/ stays, so a stage follows a hash of its sources, which is
+# rewritten only when they change, and never their dates
+STAMPS := $(BUILD)/stamps
+define stamp_rule
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp_rule,hcl_part_synth,$(PART_RTL) constraints/hcl_part.sdc tools/synth.tcl))
+$(eval $(call stamp_rule,hcl_top_synth,$(TOP_RTL) constraints/hcl_top.sdc tools/synth.tcl))
+$(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_floorplan,$(call level_flow,$(level)) \
+	$(COMMON_FLOW) flow/floorplan.tcl flow/scan_swap.tcl flow/floorplan_$(level).tcl flow/pins_$(level).tcl \
+	flow/grid_$(level).tcl)))
+$(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_place,$(call level_flow,$(level)) \
+	$(COMMON_FLOW) flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl)))
+$(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_cts,$(call level_flow,$(level)) \
+	$(TREE_FLOW) flow/cts.tcl flow/spares.tcl)))
+$(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_grt,$(call level_flow,$(level)) \
+	$(TREE_FLOW) flow/grt.tcl flow/block_antennas.tcl)))
+$(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_route,$(call level_flow,$(level)) \
+	$(TREE_FLOW) flow/route.tcl)))
+$(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_final,$(call level_flow,$(level)) \
+	$(TREE_FLOW) flow/final.tcl)))
+$(eval $(call stamp_rule,hcl_part_views,$(call level_flow,hcl_part) $(COMMON_FLOW) flow/views.tcl \
+	flow/abstract_obstructions.tcl))
+$(eval $(call stamp_rule,stream,scripts/stream_gds.py))
+$(eval $(call stamp_rule,fill,scripts/fill_gds.py))
+$(eval $(call stamp_rule,image,flow/image.tcl))
+$(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_check,scripts/check_floorplan.tcl \
+	scripts/check_layout.tcl $(call level_flow,$(level)) flow/scan_twins.tcl)))
+
+.PHONY: FORCE all synth-part floorplan-part place-part route-part views-part gds-part check-part check-part-layout
+.PHONY: synth-top floorplan-top place-top route-top gds-top check-top check-top-layout check-top-density ci-flow
+.PHONY: clean-part clean-top
+FORCE:
+
+all: route-part views-part gds-part check-part check-part-layout route-top gds-top check-top check-top-layout
+
+# layout stages after placement, alike at both levels
+define stages
+$(BUILD)/$(1)/3_cts.odb $(BUILD)/$(1)/3_cts.def &: $(BUILD)/$(1)/2_place.odb $(STAMPS)/$(1)_cts
+	$$(call layout,$(1),cts)
+
+$(BUILD)/$(1)/4_grt.odb $(BUILD)/$(1)/4_grt.def &: $(BUILD)/$(1)/3_cts.odb $(STAMPS)/$(1)_grt
+	$$(call layout,$(1),grt)
+
+$(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.def &: $(BUILD)/$(1)/4_grt.odb $(STAMPS)/$(1)_route
+	$$(call layout,$(1),route)
+
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: \
+		$(BUILD)/$(1)/5_route.odb $(STAMPS)/$(1)_final
+	$$(call layout,$(1),final)
+endef
+$(eval $(call stages,hcl_part))
+$(eval $(call stages,hcl_top))
 
 # partition
 synth-part: $(PART)/synth.v
 floorplan-part: $(PART)/1_floorplan.odb
 place-part: $(PART)/2_place.odb $(PART)/2_place.png
-views-part: $(PART)/hcl_part.lef
-check-part: $(PART)/2_place.def scripts/check_floorplan.tcl
-	$(call check,hcl_part,2_place)
+route-part: $(PART)/6_final.def $(PART)/6_final.png
+views-part: $(PART)/hcl_part.lef $(PART)/hcl_part_slow.lib $(PART)/hcl_part_typ.lib $(PART)/hcl_part_fast.lib
+gds-part: $(PART)/6_final.gds
+check-part: $(PART)/2_place.def $(STAMPS)/hcl_part_check
+	$(call check,hcl_part,2_place,check_floorplan)
+check-part-layout: $(PART)/6_final.def $(STAMPS)/hcl_part_check
+	$(call check,hcl_part,6_final,check_floorplan)
+	$(call check,hcl_part,6_final,check_layout)
 
-$(PART)/synth.v: $(PART_RTL) constraints/hcl_part.sdc tools/synth.tcl
+$(PART)/synth.v: $(STAMPS)/hcl_part_synth
 	@mkdir -p $(PART)
 	$(call synthesize,hcl_part,none,$(PART_RTL))
 
-$(PART)/1_floorplan.odb: $(PART)/synth.v constraints/hcl_part.sdc $(FLOORPLAN_FLOW) $(call level_flow,hcl_part)
+$(PART)/1_floorplan.odb: $(PART)/synth.v $(STAMPS)/hcl_part_floorplan
 	$(call layout,hcl_part,floorplan)
 
-$(PART)/2_place.odb $(PART)/2_place.def &: $(PART)/1_floorplan.odb $(PLACE_FLOW)
+$(PART)/2_place.odb $(PART)/2_place.def &: $(PART)/1_floorplan.odb $(STAMPS)/hcl_part_place
 	$(call layout,hcl_part,place)
 
-$(PART)/hcl_part.lef: $(PART)/2_place.odb flow/views.tcl
-	$(call layout,hcl_part,views)
+# timing views, one corner a session
+$(PART)/hcl_part_slow.lib $(PART)/hcl_part.lef &: $(PART)/6_final.odb $(PART)/6_final.spef $(STAMPS)/hcl_part_views
+	CORNER=slow $(call layout,hcl_part,views,views_slow)
+
+$(PART)/hcl_part_%.lib: $(PART)/6_final.odb $(PART)/6_final.spef $(STAMPS)/hcl_part_views
+	CORNER=$* $(call layout,hcl_part,views,views_$*)
 
 # top
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/1_floorplan.odb
 place-top: $(TOP)/2_place.odb $(TOP)/2_place.png
-check-top: $(TOP)/2_place.def scripts/check_floorplan.tcl
-	$(call check,hcl_top,2_place)
+route-top: $(TOP)/6_final.def $(TOP)/6_final.png
+gds-top: $(TOP)/6_final_merged.gds
+check-top: $(TOP)/2_place.def $(STAMPS)/hcl_top_check
+	$(call check,hcl_top,2_place,check_floorplan)
+check-top-layout: $(TOP)/6_final.def $(STAMPS)/hcl_top_check
+	$(call check,hcl_top,6_final,check_floorplan)
+	$(call check,hcl_top,6_final,check_layout)
 
-$(TOP)/synth.v: $(TOP_RTL) constraints/hcl_top.sdc tools/synth.tcl
+$(TOP)/synth.v: $(STAMPS)/hcl_top_synth
 	@mkdir -p $(TOP)
 	$(call synthesize,hcl_top,hcl_part,$(TOP_RTL))
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(PART)/hcl_part.lef constraints/hcl_top.sdc $(FLOORPLAN_FLOW) $(call level_flow,hcl_top)
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(PART)/hcl_part.lef $(PART)/hcl_part_slow.lib $(PART)/hcl_part_typ.lib \
+		$(PART)/hcl_part_fast.lib $(STAMPS)/hcl_top_floorplan
 	$(call layout,hcl_top,floorplan)
 
-$(TOP)/2_place.odb $(TOP)/2_place.def &: $(TOP)/1_floorplan.odb $(PLACE_FLOW)
+$(TOP)/2_place.odb $(TOP)/2_place.def &: $(TOP)/1_floorplan.odb $(STAMPS)/hcl_top_place
 	$(call layout,hcl_top,place)
 
+# gds: the kit's cells and srams by KLayout, and at the top the partition's gds and fill
+CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/$(SRAM).lef
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+# the sram's layout calls bit-cell frames that are empty by design
+EMPTY_CELLS := ^RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+stream = klayout -zz -r scripts/stream_gds.py -rd def=$(1) -rd lefs="$(2)" -rd gds="$(3)" \
+	-rd map=$(PLATFORM)/sg13g2.map -rd allow_empty='$(EMPTY_CELLS)' -rd out=$(4)
+
+fill = klayout -zz -r scripts/fill_gds.py -rd input=$(1) -rd output=$(2) -rd layers="$(3)" -rd blocks="$(4)"
+
+# the partition's own metal fill stays in its gds, so the top fills its metals only outside it
+$(PART)/6_final_unfilled.gds: $(PART)/6_final.def $(STAMPS)/stream
+	$(call stream,$<,$(CELL_LEFS),$(CELL_GDS),$@) > $(PART)/gds.log 2>&1 || { tail -5 $(PART)/gds.log; exit 1; }
+
+$(PART)/6_final.gds: $(PART)/6_final_unfilled.gds $(STAMPS)/fill
+	$(call fill,$<,$@,Metal1 Metal2 Metal3 Metal4 Metal5) > $(PART)/fill.log 2>&1 || { tail -5 $(PART)/fill.log; exit 1; }
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds $(PART)/hcl_part.lef $(STAMPS)/stream
+	$(call stream,$<,$(CELL_LEFS) $(PART)/hcl_part.lef,$(PART)/6_final.gds $(CELL_GDS),$@) \
+		> $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; exit 1; }
+
+$(TOP)/6_final_merged.gds: $(TOP)/6_final.gds $(STAMPS)/fill
+	$(call fill,$<,$@,Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2,hcl_part) \
+		> $(TOP)/fill.log 2>&1 || { tail -5 $(TOP)/fill.log; exit 1; }
+
 # pictures and checks run in OpenROAD itself, which reads the DEF
-%/2_place.png: %/2_place.def flow/image.tcl
-	LEVEL=$(notdir $*) RESULTS=$* PART_RESULTS=$(PART) STAGE=2_place QT_QPA_PLATFORM=offscreen \
-		openroad -threads $(THREADS) -no_init -exit flow/image.tcl > $*/image.log 2>&1
+%/2_place.png: %/2_place.def $(STAMPS)/image
+	$(call picture,$*,2_place)
+%/6_final.png: %/6_final.def $(STAMPS)/image
+	$(call picture,$*,6_final)
+
+picture = LEVEL=$(notdir $(1)) RESULTS=$(1) PART_RESULTS=$(PART) STAGE=$(2) QT_QPA_PLATFORM=offscreen \
+	openroad -threads $(THREADS) -no_init -exit flow/image.tcl > $(1)/image_$(2).log 2>&1
 
 check = LEVEL=$(1) RESULTS=$(BUILD)/$(1) PART_RESULTS=$(PART) STAGE=$(2) \
-	openroad -threads $(THREADS) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/check.log 2>&1; \
-	status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/$(1)/check.log; exit $$status
+	openroad -threads $(THREADS) -no_init -exit scripts/$(3).tcl > $(BUILD)/$(1)/$(3).log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL|check_)' $(BUILD)/$(1)/$(3).log; exit $$status
+
+# the kit's density deck on the merged gds; it takes about half an hour
+DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+check-top-density: $(TOP)/6_final_merged.gds
+	klayout -b -r $(DECKS)/density.drc -rd input=$< -rd topcell=hcl_top -rd report=$(TOP)/density.lyrdb \
+		-rd log=$(TOP)/density.log -rd threads=$(THREADS) > $(TOP)/density.out 2>&1
+	@grep -E "Density % =" $(TOP)/density.out | sed 's/.*: //'
+	@count=$$(grep -c "<item>" $(TOP)/density.lyrdb); echo "density: $$count markers"; test $$count -eq 0
 
 ci-flow: place-part check-part
 
 clean-part:
-	rm -rf $(PART)
+	rm -rf $(PART) $(STAMPS)/hcl_part_*
 
 clean-top:
-	rm -rf $(TOP)
+	rm -rf $(TOP) $(STAMPS)/hcl_top_*
+
+-include ci.mk
+-include checks.mk

@@ -90,10 +90,9 @@ foreach {chains edge period} [list $core_chains $core_edge $core_period $ring_ch
 }
 
 # partition number
-set_input_delay {*}$core_edge -max 3.5 [get_ports {part_id[*]}]
-set_input_delay {*}$core_edge -min 0.0 [get_ports {part_id[*]}]
-set_input_delay {*}$ring_edge -max 3.5 -add_delay [get_ports {part_id[*]}]
-set_input_delay {*}$ring_edge -min 0.0 -add_delay [get_ports {part_id[*]}]
+set_input_delay {*}$core_edge 0.0 [get_ports {part_id[*]}]
+# part_id is tied at the top and never toggles, so it is bounded like the resets
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {part_id[*]}]
 # part_id is tied at the top and never toggles, so it has no hold requirement
 set_false_path -hold -from [get_ports {part_id[*]}]
 

@@ -26,16 +26,20 @@ set sram_cell [[lindex $srams 0] getMaster]
 set sram_width [expr {double([$sram_cell getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_cell getHeight]) / $dbu}]
 
-# strip below the partitions from the cell area at the target utilization
+# strip below the partitions from the cell area at the target utilization, but never lower than the fifo srams
+# with their pin-side band, their halo and the partitions' halo
+lassign $macro_halo halo_x halo_y
 set core_width [expr {4 * $part_width + 3 * $part_channel}]
 set cell_area [cell_area_with_scan $block]
 set strip_area [expr {$cell_area / $utilization + 2 * $sram_width * $sram_height}]
 set strip [expr {ceil($strip_area / $core_width / $row_height) * $row_height}]
+set band_rows [expr {ceil(($fifo_band + $halo_y) / $row_height) * $row_height}]
+set min_strip [expr {ceil(($band_rows + $sram_height + $halo_y + $part_halo) / $row_height) * $row_height}]
 if {$strip < $min_strip} {
-    puts "floorplan: the cells fill a strip of [format %.1f $strip] um, which is held at $min_strip um"
-    set strip [expr {ceil($min_strip / $row_height) * $row_height}]
+    puts [format "floorplan: the cells fill a strip of %.1f um, which is held at its minimum of %.2f um" $strip $min_strip]
+    set strip $min_strip
 }
-set core_height [expr {$strip + $part_height}]
+set core_height [expr {$strip + $part_height + $north_band}]
 puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, strip %.2f um" $cell_area $core_width $core_height $strip]
 
 # die and rows
@@ -56,14 +60,13 @@ dict for {index inst} $parts {
 
 # fifo srams facing the south pins, with the event builder between them
 set centre [expr {$die_width / 2}]
-set sram_y [expr {$margin_y + $fifo_south_rows}]
+set sram_y [expr {$margin_y + $band_rows}]
 set west_x [expr {round(($centre - $fifo_gap / 2 - $sram_width) / $site_width) * $site_width}]
 set east_x [expr {round(($centre + $fifo_gap / 2) / $site_width) * $site_width}]
 place_macro -macro_name [[lindex $srams 0] getName] -location [list $west_x $sram_y] -orientation R0
 place_macro -macro_name [[lindex $srams 1] getName] -location [list $east_x $sram_y] -orientation R0
 
 # keep-outs: the channels between partitions hold no rows
-lassign $macro_halo halo_x halo_y
 foreach inst $srams {
     odb::dbBox_create $inst [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}] \
         [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}]

@@ -71,9 +71,12 @@ foreach net_name {VDD VSS} {
     }
     lappend places [list [$die xMin] [lindex $middle 0] [expr {[lindex $middle 2] + $tap}] [lindex $middle 1]]
     lappend places [list [expr {[lindex $middle 3] - $tap}] [lindex $middle 0] [$die xMax] [lindex $middle 1]]
+    # the side taps reach past the straps' ends to the die edge, so each tap is drawn as well as pinned
+    set tap_wire [odb::dbSWire_create $net ROUTED]
     foreach place $places {
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $layer {*}$place
         $pin setPlacementStatus FIRM
+        odb::dbSBox_create $tap_wire $layer {*}$place STRIPE
     }
 }

@@ -11,8 +11,10 @@ if {$level eq "hcl_top"} {
 }
 read_def $results/$stage.def
 
-# cells and macros, without the supply straps that would hide them
-save_image -resolution 1.0 \
+# about 600 pixels across, without the supply straps that would hide the cells
+set die [[ord::get_db_block] getDieArea]
+set width [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+save_image -resolution [expr {max(1.0, $width / 600.0)}] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Regions true} \

@@ -8,6 +8,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 
 # timing-driven placement with the chains in
 global_placement -timing_driven -density $place_density -skip_initial_place -incremental
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

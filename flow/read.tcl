@@ -4,15 +4,36 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source [file dirname [info script]]/settings_$level.tcl
 
-# libraries, slow corner
+# libraries, the slow corner unless a stage names more
+set cell_libs {
+    slow sg13g2_stdcell_slow_1p08V_125C
+    typ sg13g2_stdcell_typ_1p20V_25C
+    fast sg13g2_stdcell_fast_1p32V_m40C
+}
+set sram_libs {
+    slow slow_1p08V_125C
+    typ typ_1p20V_25C
+    fast fast_1p32V_m55C
+}
+if {![info exists corners]} {
+    set corners slow
+}
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram_master.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
 if {$level eq "hcl_top"} {
     read_lef $::env(PART_RESULTS)/hcl_part.lef
-    read_liberty $::env(PART_RESULTS)/hcl_part.lib
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scene $kit/sg13g2_stdcell/lib/[dict get $cell_libs $corner].lib
+    read_liberty {*}$scene $kit/sg13g2_sram/lib/${sram_master}_[dict get $sram_libs $corner].lib
+    if {$level eq "hcl_top"} {
+        read_liberty {*}$scene $::env(PART_RESULTS)/hcl_part_$corner.lib
+    }
 }
 
 # design
@@ -24,5 +45,35 @@ if {[info exists design_db]} {
 }
 set mode func
 read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
+
+# wire rc: the platform's values, scaled per corner when more than one is loaded
+if {[llength $corners] == 1} {
+    source $platform/setRC.tcl
+} else {
+    set rc_file [open $platform/setRC.tcl]
+    set rc_lines [split [read $rc_file] \n]
+    close $rc_file
+    foreach corner $corners {
+        set scale [dict get $rc_scale $corner]
+        foreach line $rc_lines {
+            if {![regexp {^set_(layer|wire)_rc\s} $line]} {
+                continue
+            }
+            set words [lrange $line 1 end]
+            set scaled {}
+            for {set index 0} {$index < [llength $words]} {incr index} {
+                set word [lindex $words $index]
+                lappend scaled $word
+                if {$word in {-resistance -capacitance}} {
+                    incr index
+                    lappend scaled [expr {[lindex $words $index] * $scale}]
+                } elseif {$word in {-layer -via}} {
+                    incr index
+                    lappend scaled [lindex $words $index]
+                }
+            }
+            [lindex $line 0] {*}$scaled -corner $corner
+        }
+    }
+}
 set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}

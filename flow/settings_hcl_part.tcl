@@ -48,3 +48,30 @@ set scan_max_length 500
 # placement
 set place_density 0.62
 set setup_margin 0.0
+
+# timing corners: wire rc scaled as the extraction corners
+set rc_scale {slow 1.1 typ 1.0 fast 0.9}
+
+# spare groups
+set spare_pitch 160.0
+set spare_pitch_limit 200.0
+set spare_reach 150.0
+
+# clock tree
+# no buffer distance is given: at 160 um the tree builder strung repeaters down to 4.7 ns of latency
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set hold_margin 0.05
+set sram_hold_margin 0.10
+set hold_uncertainty 0.05
+# the matrix ports pass the top with no more than a pin buffer, so their hold margin is kept here
+set input_hold_margins {{mx_valid[*] mx_hit[*]} 0.15}
+set output_hold_margins {{mx_ready[*]} 0.20}
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 30
+set decap_share 0.06
+set decap_floor 0.05
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -4,9 +4,12 @@ set core_margin {4.80 3.78}
 set part_master hcl_part
 set part_channel 29.76
 set part_halo 5.0
-set fifo_south_rows 45.36
-set fifo_gap 300.0
-set min_strip 200.0
+# the band under each fifo sram is 80 um, over the 40 um least, and the gap 900 um: with 40 um and 300 um the
+# global route overflowed under the east sram, where 940 nets met 341 tracks
+set fifo_band 80.0
+set fifo_gap 900.0
+# rows above the partitions hold the buffers of the matrix pins
+set north_band 18.90
 set macro_halo {10.0 5.0}
 set min_row_width 14.0
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -40,3 +43,29 @@ set scan_max_length 500
 # placement
 set place_density 0.65
 set setup_margin 0.0
+
+# timing corners: wire rc scaled as the extraction corners
+set rc_scale {slow 1.1 typ 1.0 fast 0.9}
+
+# spare groups
+set spare_pitch 180.0
+set spare_pitch_limit 200.0
+set spare_reach 150.0
+
+# clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set hold_margin 0.05
+set hold_uncertainty 0.05
+set sram_hold_margin 0.10
+set input_hold_margins {}
+set output_hold_margins {}
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set block_antennas 1
+set antenna_margin 30
+set decap_share 0.06
+set decap_floor 0.05
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

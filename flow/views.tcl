@@ -1,34 +1,17 @@
-set design_db $::env(RESULTS)/2_place.odb
+set design_db $::env(RESULTS)/6_final.odb
+set corners [list $::env(CORNER)]
 # the views must not carry the input drivers, or the top counts them twice
 set no_port_drivers 1
+set ::clock_tree_built 1
 source [file dirname [info script]]/read.tcl
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
-write_abstract_lef $results/$level.lef
-write_timing_model -library_name ${level}_slow $results/$level.lib
+# one corner a session, or every view gets the slow clock to output
+read_spef $results/6_final.spef
+write_timing_model -library_name ${level}_$corners $results/${level}_$corners.lib
 
-# the partition routes no signal above Metal5, so its upper straps are its supply pins and nothing else; their
-# merged obstruction would stop the top's vias onto them, so it is taken out of the abstract
-set file [open $results/$level.lef]
-set lines [split [read $file] \n]
-close $file
-set kept {}
-set in_obstruction 0
-set dropping 0
-foreach line $lines {
-    set word [lindex [string trim $line] 0]
-    if {$word eq "OBS"} {
-        set in_obstruction 1
-    } elseif {$word eq "END" && $in_obstruction} {
-        set in_obstruction 0
-        set dropping 0
-    } elseif {$in_obstruction && $word eq "LAYER"} {
-        set dropping [expr {[lindex [string trim $line] 1] eq $pin_strap_layer}]
-    }
-    if {!$dropping} {
-        lappend kept $line
-    }
+# abstract, once
+if {$corners eq "slow"} {
+    write_abstract_lef $results/$level.lef
+    source [file dirname [info script]]/abstract_obstructions.tcl
 }
-set file [open $results/$level.lef w]
-puts -nonewline $file [join $kept \n]
-close $file

@@ -25,7 +25,7 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
 if {$level eq "hcl_top"} {
     read_lef $::env(PART_RESULTS)/hcl_part.lef
-    read_liberty $::env(PART_RESULTS)/hcl_part.lib
+    read_liberty $::env(PART_RESULTS)/hcl_part_slow.lib
 }
 read_def $def_file
 set block [ord::get_db_block]
@@ -176,7 +176,45 @@ if {$level eq "hcl_part"} {
 set achieved [expr {$cell_area / $free_area}]
 set message [format "utilization %.1f%%, allowed %.0f%% to %.0f%%: %.0f um2 of cells over %.0f um2" \
     [expr {100 * $achieved}] [expr {100 * $lowest}] [expr {100 * $highest}] $cell_area $free_area]
-if {$achieved < $lowest || $achieved > $highest} {
+
+# at the top each fifo sram keeps its pin-side band, and where the band and the target can't both hold, the band
+# wins: a low utilization then passes only with the strip at the least height that gives the band
+if {$level eq "hcl_top"} {
+    set row_height 3.78
+    lassign $macro_halo halo_x halo_y
+    set strip [um [expr {$part_bottom - [$core yMin]}]]
+    set sram_height 0.0
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne $sram_master} {
+            continue
+        }
+        set box [$inst getBBox]
+        set sram_height [um [expr {[$box yMax] - [$box yMin]}]]
+        if {[$inst getOrient] eq "R0"} {
+            set band [expr {[um [expr {[$box yMin] - [$core yMin]}]] - $halo_y}]
+        } else {
+            set band [expr {[um [expr {$part_bottom - [$box yMax]}]] - $halo_y - $part_halo}]
+        }
+        if {$band < $fifo_band} {
+            fail [format "band: [$inst getName] has %.2f um on its pin side, under %.0f um" $band $fifo_band]
+        } else {
+            pass [format "band: [$inst getName] has %.2f um on its pin side" $band]
+        }
+    }
+    set band_rows [expr {ceil(($fifo_band + $halo_y) / $row_height) * $row_height}]
+    set min_strip [expr {ceil(($band_rows + $sram_height + $halo_y + $part_halo) / $row_height - 1e-6) * $row_height}]
+    if {$achieved < $lowest && $strip <= $min_strip + 0.005} {
+        pass [format "utilization %.1f%%, below %.0f%% because the strip is at its minimum of %.2f um: shortfall of %.1f points recorded" \
+            [expr {100 * $achieved}] [expr {100 * $utilization}] $min_strip [expr {100 * ($utilization - $achieved)}]]
+    } elseif {$achieved < $lowest} {
+        fail [format "utilization %.1f%%, below %.0f%%, with the strip at %.2f um, above its minimum of %.2f um" \
+            [expr {100 * $achieved}] [expr {100 * $lowest}] $strip $min_strip]
+    } elseif {$achieved > $highest} {
+        fail $message
+    } else {
+        pass $message
+    }
+} elseif {$achieved < $lowest || $achieved > $highest} {
     fail $message
 } else {
     pass $message

@@ -1,0 +1,16 @@
+set design_db $::env(RESULTS)/4_grt.odb
+set corners {slow fast}
+source [file dirname [info script]]/read.tcl
+source [file dirname [info script]]/constraints_after_tree.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_guides $results/4_grt.guide
+detailed_route -output_drc $results/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# plain filler only: decap placed after routing breaks M1.b
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $results/5_route.odb
+write_def $results/5_route.def
