@@ -70,12 +70,17 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=clustered",
-      "+test=backpressure",
-      "+test=resets",
-      "+test=config",
-      "+test=bist",
-      "+test=directed"
+      "+test=clustered +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=resets +seed=3",
+      "+test=config +seed=4",
+      "+test=bist +seed=5",
+      "+test=directed",
+      "+test=random +seed=11",
+      "+test=random +seed=12",
+      "+test=random +seed=13",
+      "+test=random +seed=14",
+      "+test=random +seed=15"
     ]
   },
   "spec": "doc/interface.rst",

@@ -69,18 +69,24 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=clustered",
-      "+test=backpressure",
-      "+test=resets",
-      "+test=config",
-      "+test=bist",
-      "+test=directed"
+      "+test=clustered +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=resets +seed=3",
+      "+test=config +seed=4",
+      "+test=bist +seed=5",
+      "+test=directed",
+      "+test=random +seed=11",
+      "+test=random +seed=12",
+      "+test=random +seed=13",
+      "+test=random +seed=14",
+      "+test=random +seed=15"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/hcl_model_pkg.sv",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "hcl_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

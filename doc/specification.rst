@@ -120,20 +120,30 @@ Port budgets
 ~~~~~~~~~~~~
 
 Top budgets are counted from the mean clock arrival at the registers, in
-``func``. The partition's budgets follow from the top's.
+``func``. Every input is driven by ``sg13g2_buf_4`` and every output carries
+10 fF. The partition's budgets follow from the top's: a matrix input reaches
+the partition's north edge about 25 um below the top's pin, which adds about
+0.3 ns of wire and 0.1 ns for the port buffer, and the lane, edge and BIST
+signals run from a register on one side to a register on the other.
 
-=================  =============  ==========================================
-Interface          Top budget     Partition budget
-=================  =============  ==========================================
-``mx_*``           4.9 ns         the top's plus the wire from pin to the
-                                  partition's north edge
-``ser_*``          3.0 ns         none (top only)
-``ring_in``        22 ns          register to register through the top
-``ring_out``       22 ns          register to register through the top
-``rec_*``          none           register to register across the top
-``edge_*``         none           register to register across the top
-``bist_*``         none           registered on both sides
-=================  =============  ==========================================
+=====================================  ==========  ===========  ===============================================
+Ports                                  Top         Partition    Derivation of the partition's figure
+=====================================  ==========  ===========  ===============================================
+``mx_valid``, ``mx_hit`` (in)          4.9 ns      5.3 ns       top budget, 0.3 ns of top wire, 0.1 ns buffer
+``mx_ready`` (out)                     4.9 ns      5.3 ns       the same, in the other direction
+``ser_*``                              3.0 ns      none         top only
+``rec_hold``, ``edge_*_room`` (in)     none        2.0 ns       top register clock to output 0.5 ns, 1.0 ns of
+                                                                wire, 0.5 ns margin
+``rec_*``, ``edge_*`` (out)            none        4.5 ns       the top's compare and event builder logic
+                                                                gets 4.5 ns, the partition 2.8 ns
+``bist_*``                             none        3.5 ns       registered on both sides, half the period less
+                                                                0.25 ns
+``ring_in``, ``ring_out``              22 ns       22 ns        50 ns ring clock, one station a stage
+``scan_in``, ``scan_out`` (shift)      10 ns       10 ns        a quarter of the 40 ns shift period
+=====================================  ==========  ===========  ===============================================
+
+The resets are asynchronous and bounded by a maximum delay of one core
+period. ``part_id`` is tied at the top and has no hold requirement.
 
 Resets
 ~~~~~~
@@ -188,6 +198,22 @@ Pins                      Edge       Place
 ``ring_out``              east
 ========================  =========  =========================================
 
+The outline is derived from the first synthesis at window depth 6, with scan
+flops swapped in: 694,462 um2 of standard cells and four SRAMs of 96,267 um2.
+At 46% the core needs 694,462 / 0.46 + 385,066 = 1,894,800 um2. The region
+slices and the ring columns both grow with the logic, so the core is made
+square.
+
+=========================  =====================================
+Partition figure           Value
+=========================  =====================================
+Die                        1386.24 by 1387.26 um
+Core                       1376.64 by 1379.70 um
+Region band                40% of the core height, about 552 um
+SRAM halo                  10 um left and right, 5 um top and bottom
+Utilization at floorplan   45.9%
+=========================  =====================================
+
 The partition routes signals on Metal1 to Metal5. Its grid has horizontal
 straps on Metal5, which cross the SRAMs' Metal4 supply pins, and vertical
 straps on TopMetal1, which are its supply pins.
@@ -203,6 +229,22 @@ south-centre pins, the west ring station and BIST controller at the west end,
 and the east station at the east end. Each FIFO SRAM has at least 40 um of
 logic rows on its pin side; where that band and 52% cannot both hold, the band
 wins. The outline is about 3.5 to 1.
+
+The strip is as low as the FIFO SRAMs allow: 136.97 um of macro, 45.36 um of
+rows on its pin side and the halos give 200.34 um. Its length follows from the
+partitions, four of 1386.24 um with three channels of 29.76 um. The top's
+standard cells (413,514 um2 with scan flops) then fill 44.2% of the strip
+less the FIFO SRAMs, so the band wins over 52% and the shortfall of 7.8
+points is recorded.
+
+=========================  =====================================
+Top figure                 Value
+=========================  =====================================
+Die                        5643.84 by 1595.16 um (3.54 to 1)
+Channels                   29.76 um
+Strip height               200.34 um
+Utilization at floorplan   44.2%
+=========================  =====================================
 
 Power
 -----
