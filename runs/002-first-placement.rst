@@ -54,3 +54,7 @@ Longest chain                      408              295
 
 Unchecked at this stage: hold (the SRAM inputs showed -0.69 ns before the
 clock tree), the clock trees, routing and the scan flush.
+
+The pictures of this run, drawn by ``flow/image.tcl`` from the placed DEF,
+are ``runs/images/002-hcl_part-place.png`` and
+``runs/images/002-hcl_top-place.png``.
