@@ -1,6 +1,7 @@
 module hcl_apply_ring #(
   parameter int WIDTH = 16,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit RELOAD = 1'b1
 ) (
   input  logic             ring_clk,
   input  logic             ring_rst_n,
@@ -56,7 +57,7 @@ module hcl_apply_ring #(
     end else if (idle && wanted) begin
       held_data <= data_in;
       request <= 1'b1;
-    end else if (idle && reload_request) begin
+    end else if (RELOAD && idle && reload_request) begin
       request <= 1'b1;
     end
   end

@@ -318,6 +318,16 @@ module hcl_border_compare (
   assign idle = !west_found && !east_found && !west_record_valid && !east_record_valid;
 
 `ifndef SYNTHESIS
+  // the synchronized reset is unknown until its synchronizer has been
+  // cleared, so checks start once it has been seen low
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // handshake cycle of each hit, counted back from the edge register at stage 3
   int unsigned cycle;
   int unsigned west_stamp4;
@@ -338,10 +348,10 @@ module hcl_border_compare (
       cycle <= 0;
     end else begin
       cycle <= cycle + 1;
-      if (west_record_valid) begin
+      if (west_record_valid && reset_seen) begin
         assert (cycle + 1 - west_stamp5 <= 6);
       end
-      if (east_record_valid) begin
+      if (east_record_valid && reset_seen) begin
         assert (cycle + 1 - east_stamp5 <= 6);
       end
     end

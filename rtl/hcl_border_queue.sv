@@ -90,8 +90,18 @@ module hcl_border_queue #(
   end
 
 `ifndef SYNTHESIS
+  // the synchronized reset is unknown until its synchronizer has been
+  // cleared, so checks start once it has been seen low
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!push || count < COUNT_BITS'(DEPTH));
       assert (!pop || ready);
     end

@@ -106,10 +106,22 @@ module hcl_merge_queue
     end
   end
 
-  queue_kept: assert property (@(posedge clk) disable iff (!rst_n) !(push && !entry_done && count == 3'(DEPTH)))
+`ifndef SYNTHESIS
+  // the synchronized reset is unknown until its synchronizer has been
+  // cleared, so checks start once it has been seen low
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  queue_kept: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !entry_done && count == 3'(DEPTH)))
     else $error("merge queue overflow");
 
-  take_offered: assert property (@(posedge clk) disable iff (!rst_n) merge_take |-> merge_valid)
+  take_offered: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) merge_take |-> merge_valid)
     else $error("merge taken while none is offered");
+`endif
 
 endmodule

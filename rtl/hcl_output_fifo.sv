@@ -163,8 +163,18 @@ module hcl_output_fifo (
   assign empty = (count == 9'd0) && !read_pending && !landed && (prefetch_count == 2'd0) && !ser_valid;
 
 `ifndef SYNTHESIS
+  // the synchronized reset is unknown until its synchronizer has been
+  // cleared, so checks start once it has been seen low
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!write_valid || count < 9'd256);
       assert (!to_prefetch || from_prefetch || prefetch_count != 2'd3);
     end

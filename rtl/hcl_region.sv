@@ -501,10 +501,22 @@ module hcl_region
 
   assign idle = ring_count == 8'd0 && !port_valid && queue_count == 3'd0 && !idle_stage0 && !idle_stage1 && !result_clear && !edge_valid && !edge_clear;
 
-  ring_kept: assert property (@(posedge clk) disable iff (!rst_n) 9'(ring_count) + 9'(port_valid) <= 9'(LIMIT))
+`ifndef SYNTHESIS
+  // the synchronized reset is unknown until its synchronizer has been
+  // cleared, so checks start once it has been seen low
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  ring_kept: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 9'(ring_count) + 9'(port_valid) <= 9'(LIMIT))
     else $error("ring and stages hold more than the limit");
 
-  reservation_kept: assert property (@(posedge clk) disable iff (!rst_n) 4'(queue_count) + 4'(decode_valid) + 4'(port_valid) + 4'(result_valid) <= 4'(QUEUE))
+  reservation_kept: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 4'(queue_count) + 4'(decode_valid) + 4'(port_valid) + 4'(result_valid) <= 4'(QUEUE))
     else $error("merge queue reservation exceeded");
+`endif
 
 endmodule

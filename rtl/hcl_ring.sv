@@ -218,16 +218,28 @@ module hcl_ring (
   assign hit_valid = (prefetch_count != 3'd0) && (release_pointer != consume_pointer || force_release);
   assign hit_record = prefetch[prefetch_read];
 
-  take_offered: assert property (@(posedge clk) disable iff (!rst_n) hit_take |-> hit_valid)
-    else $error("ring hit taken while none is offered");
-
   logic [7:0] slots_used;
   assign slots_used = alloc_pointer - consume_pointer;
 
-  slots_kept: assert property (@(posedge clk) disable iff (!rst_n) slots_used <= 8'(hcl_pkg::RING_LIMIT))
+`ifndef SYNTHESIS
+  // the synchronized reset is unknown until its synchronizer has been
+  // cleared, so checks start once it has been seen low
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  take_offered: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) hit_take |-> hit_valid)
+    else $error("ring hit taken while none is offered");
+
+  slots_kept: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) slots_used <= 8'(hcl_pkg::RING_LIMIT))
     else $error("ring overflow");
 
-  prefetch_kept: assert property (@(posedge clk) disable iff (!rst_n) prefetch_demand <= 3'(PREFETCH))
+  prefetch_kept: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) prefetch_demand <= 3'(PREFETCH))
     else $error("prefetch overflow");
+`endif
 
 endmodule

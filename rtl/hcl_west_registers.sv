@@ -170,14 +170,18 @@ module hcl_west_registers (
 
   assign bist_write = reg_write && (reg_addr == ADDR_BIST_CTRL) && reg_wdata[0];
 
+  // the request has no reset and can power up high or unknown, so the core's
+  // reload request lets the ring drop it while both resets are asserted.
+  // RELOAD = 0 keeps a reload from raising it.
   hcl_apply_ring #(
     .WIDTH      (1),
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b0),
+    .RELOAD     (1'b0)
   ) u_bist_ring (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .start           (bist_write),
-    .reload_request  (1'b0),
+    .reload_request  (reload_request_sync),
     .data_in         (1'b1),
     .held_data       (unused_bist_data),
     .request         (bist_request),
