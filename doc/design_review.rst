@@ -40,9 +40,11 @@ First review
    * - A window of eight hides a touching pair when the neighbor sends eight
        hits in between.
      - serious
-     - None in the logic, because the window holds the last eight hits. The
-       loss is stated in the specification and the model.
-     - ``test=directed`` (window loss case)
+     - None in the logic, because the window holds the last hits of its
+       region (six, after trial synthesis). The loss is stated in the
+       Interface specification and kept by the model.
+     - ``test=directed`` (a neighbor that accepts six hits between two
+       touching hits)
    * - A same-cycle pair of neighboring hits gave two merges.
      - moderate
      - The western hit alone compares a same-cycle pair, inside partitions and
@@ -127,7 +129,7 @@ Second set of cases
      - serious
      - Each region's ready counts its merge queue's free entries against the
        hits in stages 0 to 2.
-     - ``test=backpressure`` with merging pairs
+     - ``test=backpressure`` (merge storm with the output held)
    * - Label 15 acted as a real label and joined unrelated clusters.
      - serious
      - Label-15 hits enter the windows and copies invalid and cause no merge.
