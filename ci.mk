@@ -1,12 +1,12 @@
 CI_LEVELS := part top
-CI_BENCH_GROUPS := lock,design,bench
+CI_BENCH_GROUPS := lock,design,bench,mutants
 CI_CORES := 4
 CI_SIGNOFF := $(BUILD)/signoff
-CI_STEPS := $(addprefix ci-bench-,$(CI_LEVELS)) ci-flow equivalence-part $(addprefix ci-early-,$(CI_LEVELS))
+CI_STEPS := ci-bench ci-flow equivalence-part $(addprefix ci-early-,$(CI_LEVELS))
 
 include tools/equivalence.mk
 
-.PHONY: ci $(addprefix ci-bench-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
+.PHONY: ci ci-bench $(addprefix ci-bench-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
 
 # every step runs even after one fails, so a single run shows all that is broken
 ci:
@@ -20,7 +20,18 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: all steps passed"
 
-# testbench and design checks
+# testbench and design checks, both levels side by side since the mutant runs take most of the time
+ci-bench:
+	@mkdir -p $(CI_SIGNOFF)
+	@status=0; pids=""; \
+	for level in $(CI_LEVELS); do \
+		$(MAKE) --no-print-directory ci-bench-$$level > $(CI_SIGNOFF)/ci_$${level}_bench.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(CI_LEVELS); do echo "-- $$level"; cat $(CI_SIGNOFF)/ci_$${level}_bench.log; done; \
+	exit $$status
+
 $(addprefix ci-bench-,$(CI_LEVELS)): ci-bench-%:
 	signoff run -j $(CI_CORES) signoff/hcl_$*.toml --only $(CI_BENCH_GROUPS) --out $(CI_SIGNOFF)/ci_$*_bench
 
