@@ -446,8 +446,9 @@ module hcl_region
 
   // idle limit
   // the clear is piped like a hit, so it never meets a hit in the window or on the edge stream
-  assign idle_counting = !accept && (!mx_valid || hold);
-  assign idle_reached = cfg_idle_limit != 12'd0 && idle_count == cfg_idle_limit;
+  // the limit is unknown until the configuration is loaded after power-up, so nothing counts before it
+  assign idle_counting = cfg_loaded && !accept && (!mx_valid || hold);
+  assign idle_reached = cfg_loaded && cfg_idle_limit != 12'd0 && idle_count == cfg_idle_limit;
   assign idle_event = idle_counting && cfg_idle_limit != 12'd0 && idle_count != cfg_idle_limit && idle_count + 12'd1 == cfg_idle_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
