@@ -9,6 +9,11 @@ module hcl_tb;
   localparam int STATION_WEST = 0;
   localparam int STATION_EAST = 5;
   localparam int BROADCAST = 15;
+  localparam int SEU_WRITES = 64;
+
+  // March C- makes ten accesses to every word, and the BIST bus carries a single address, so a read and a write
+  // of one word take a cycle each. Two backgrounds on 256 words need 5120 cycles at least.
+  localparam int MARCH_CYCLES = 2 * 10 * 256;
 
   // register addresses
   localparam int REG_ID = 'h00;
@@ -601,19 +606,16 @@ module hcl_tb;
       fail($sformatf("ring frame header %03h came back as %03h", frame[27:17], reply[27:17]));
   endtask
 
-  // ID reads of every station, one idle bit apart
-  task automatic ring_burst();
-    bit [28:0] replies[6];
-    bit returned[6];
+  // frames one idle bit apart, each reply taken as it comes back
+  task automatic ring_sequence(input bit [28:0] frames[$], output bit [28:0] replies[$]);
+    replies = {};
     @(negedge ring_clk);
     ring_busy = 1;
     fork
       begin
-        for (int station = 0; station <= STATION_EAST; station++) begin
-          bit [28:0] frame;
-          frame = {1'b1, 4'(station), 1'b0, 6'(REG_ID), 16'h0000, 1'b0};
+        foreach (frames[frame]) begin
           for (int index = 28; index >= 0; index--) begin
-            ring_in = frame[index];
+            ring_in = frames[frame][index];
             @(negedge ring_clk);
           end
           ring_in = 1'b0;
@@ -621,29 +623,40 @@ module hcl_tb;
         end
       end
       begin
-        for (int station = 0; station <= STATION_EAST; station++) begin
-          returned[station] = 0;
-          replies[station] = '0;
-          for (int waited = 0; waited < 48 && !returned[station]; waited++) begin
+        foreach (frames[frame]) begin
+          bit [28:0] reply;
+          bit seen;
+          reply = '0;
+          seen = 0;
+          for (int waited = 0; waited < 48 && !seen; waited++) begin
             @(negedge ring_clk);
-            returned[station] = ring_out;
+            seen = ring_out;
           end
-          if (returned[station]) begin
-            replies[station][28] = 1'b1;
+          if (seen) begin
+            reply[28] = 1'b1;
             for (int index = 27; index >= 0; index--) begin
               @(negedge ring_clk);
-              replies[station][index] = ring_out;
+              reply[index] = ring_out;
             end
           end
+          replies.push_back(reply);
         end
       end
     join
     @(negedge ring_clk);
     @(negedge ring_clk);
     ring_busy = 0;
+  endtask
+
+  // ID reads of every station, one idle bit apart
+  task automatic ring_burst();
+    bit [28:0] frames[$];
+    bit [28:0] replies[$];
     for (int station = 0; station <= STATION_EAST; station++)
-      if (!returned[station] || replies[station] != {1'b1, 4'(station), 1'b0, 6'(REG_ID),
-                                                     16'h4801 | 16'(station << 4), 1'b1})
+      frames.push_back({1'b1, 4'(station), 1'b0, 6'(REG_ID), 16'h0000, 1'b0});
+    ring_sequence(frames, replies);
+    for (int station = 0; station <= STATION_EAST; station++)
+      if (replies[station] != {1'b1, 4'(station), 1'b0, 6'(REG_ID), 16'h4801 | 16'(station << 4), 1'b1})
         fail($sformatf("frame %0d of a burst came back as %08h", station, replies[station]));
   endtask
 
@@ -1196,6 +1209,23 @@ module hcl_tb;
       ring_expect(station, REG_SEU_COUNT, 16'h0002, "SEU_COUNT after full writes");
     end
 
+    // every station counts 64 corrections, which reaches bit 6 of SEU_COUNT
+    ring_write(BROADCAST, REG_SEU_COUNT, 16'h0000);
+    ring_write(BROADCAST, REG_TMR_MASK, 16'h0001);
+    begin
+      bit [28:0] frames[$];
+      bit [28:0] replies[$];
+      for (int index = 0; index < SEU_WRITES; index++)
+        frames.push_back({1'b1, 4'(BROADCAST), 1'b1, 6'(REG_CONFIG), config_value(1, 5), 1'b0});
+      ring_sequence(frames, replies);
+      foreach (frames[index])
+        if (replies[index] != (frames[index] | 29'd1))
+          fail($sformatf("corrupting write %0d came back as %08h", index, replies[index]));
+    end
+    ring_write(BROADCAST, REG_TMR_MASK, 16'h0007);
+    for (int station = 0; station <= 4; station++)
+      ring_expect(station, REG_SEU_COUNT, 16'(SEU_WRITES), "SEU_COUNT after a run of corrupting writes");
+
     // status counters over the snapshot
     apply_config(3, 300);
     label_burst(6, 18, 40);
@@ -1276,8 +1306,8 @@ module hcl_tb;
     if (mx_ready == '0)
       fail("ports did not open after the BIST");
 
-    // two backgrounds of five reads per word on 256 words need 2560 cycles at least
-    if (cycle - closed_at < 2560)
+    $display("ports opened %0d cycles after the BIST start", cycle - closed_at);
+    if (cycle - closed_at < MARCH_CYCLES)
       fail($sformatf("ports opened %0d cycles after the BIST start, too soon for March C-", cycle - closed_at));
     if (outstanding() != 0)
       fail($sformatf("%0d records from before the BIST had not left when the ports opened", outstanding()));
@@ -1325,7 +1355,7 @@ module hcl_tb;
       @(negedge clk);
       waited++;
     end
-    if (cycle - closed_at < 2560)
+    if (cycle - closed_at < MARCH_CYCLES)
       fail($sformatf("ports opened %0d cycles after the serializer resumed, too soon for March C-",
                      cycle - closed_at));
     if (outstanding() != 0)
@@ -1382,6 +1412,29 @@ module hcl_tb;
         intent(last_merges[0] == 0, "repeated merge suppressed");
       end
     endcase
+    settle();
+  endtask
+
+  // the target region holds labels 0, 1 and 2 in its border column, at rows 100, 110 and 102
+  task automatic border_growth(int west, int side);
+    int source;
+    int target;
+    int source_dc;
+    int target_dc;
+    source = side == 0 ? west : west + 1;
+    target = side == 0 ? west + 1 : west;
+    source_dc = side == 0 ? 15 : 0;
+    target_dc = side == 0 ? 0 : 15;
+    send(target, make_hit(target_dc, pixel_addr(100, side), 0, 90));
+    send(target, make_hit(target_dc, pixel_addr(110, side), 0, 90));
+    send(target, make_hit(target_dc, pixel_addr(102, side), 0, 90));
+    intent(last_label[target] == 2, "three labels in the target");
+    send(source, make_hit(source_dc, pixel_addr(100, side ^ 1), 0, 90));
+    intent(last_merges[source] == 1, "border merge naming label 0");
+    send(source, make_hit(source_dc, pixel_addr(101, side ^ 1), 0, 90));
+    intent(last_label[source] == 0 && last_merges[source] == 1, "border merge naming labels 0 and 2");
+    send(source, make_hit(source_dc, pixel_addr(101, side ^ 1), 0, 91));
+    intent(last_merges[source] == 0, "border merge inside the last one suppressed");
     settle();
   endtask
 
@@ -1493,6 +1546,11 @@ module hcl_tb;
     send(4, make_hit(0, pixel_addr(61, 0), 0, 70));
     intent(last_merges[4] == 0, "border merge repeated again");
     settle();
+
+    // a repeated border merge that names one more target label is sent, at every partition border and both ways
+    for (int west = 3; west <= 11; west += 4)
+      for (int side = 0; side < 2; side++)
+        border_growth(west, side);
 
     // one hit matching many labels on both sides of a border
     for (int west = 7; west <= 9; west += 2) begin
