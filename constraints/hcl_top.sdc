@@ -82,7 +82,7 @@ foreach {chains edge period} [list $core_chains $core_edge $core_period $ring_ch
 set_input_delay {*}$core_edge 0.0 [get_ports rst_n]
 set_input_delay {*}$ring_edge 0.0 [get_ports ring_rst_n]
 # rst_n and ring_rst_n are asserted asynchronously and released through the reset synchronizers
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
