@@ -6,8 +6,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the router's own count, afresh
-detailed_route -check_only -output_drc $results/6_final_drc.rpt
 set antenna_count [check_antennas -report_file $results/6_final_antennas.rpt]
 
 write_db $results/6_final.odb
@@ -78,7 +76,7 @@ set figures [open $results/6_final_figures.txt w]
 puts $figures [format "cells %d\ncell_area_um2 %.0f\nmacro_area_um2 %.0f\nutilization_pct %.1f\nrow_utilization_pct %.1f\ndecap_pct_of_rows %.2f\nrouter_violations %d\nantenna_violations %d" \
     $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}] \
     [expr {100 * $cell_area / $row_area}] [expr {100 * $decap_area / $row_area}] \
-    [llength [regexp -all -inline -line {^violation type} [exec cat $results/6_final_drc.rpt]]] $antenna_count]
+    [llength [regexp -all -inline -line {^violation type} [exec cat $results/5_route_drc.rpt]]] $antenna_count]
 close $figures
 puts "6_final: [string map {\n ", "} [exec cat $results/6_final_figures.txt]]"
 

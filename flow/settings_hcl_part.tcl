@@ -38,6 +38,9 @@ set pin_strap_layer TopMetal1
 set pin_strap_width 4.00
 set pin_strap_pitch 40.00
 
+# views
+set pin_spacing 0.21
+
 # scan
 set scan_chains {
     clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
@@ -53,6 +56,7 @@ set setup_margin 0.0
 set rc_scale {slow 1.1 typ 1.0 fast 0.9}
 
 # spare groups
+set spare_clock clk
 set spare_pitch 160.0
 set spare_pitch_limit 200.0
 set spare_reach 150.0

@@ -8,8 +8,9 @@ set part_halo 5.0
 # global route overflowed under the east sram, where 940 nets met 341 tracks
 set fifo_band 80.0
 set fifo_gap 900.0
-# rows above the partitions hold the buffers of the matrix pins
-set north_band 18.90
+# rows above the partitions hold the buffers of the matrix pins; the band leaves five rows over the partitions'
+# halo, since cutting the rows drops a band under the least row width
+set north_band 26.46
 set macro_halo {10.0 5.0}
 set min_row_width 14.0
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -48,6 +49,7 @@ set setup_margin 0.0
 set rc_scale {slow 1.1 typ 1.0 fast 0.9}
 
 # spare groups
+set spare_clock clk
 set spare_pitch 180.0
 set spare_pitch_limit 200.0
 set spare_reach 150.0

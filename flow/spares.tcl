@@ -14,6 +14,8 @@ set spare_group {
     mux0 sg13g2_mux2_1
 }
 set tie_master [$db findMaster sg13g2_tielo]
+# spare flops hang on the core clock, so that the tree balances them and no register is left unclocked
+set spare_clock_net [[$block findBTerm $spare_clock] getNet]
 
 # group centres on a grid over each band of rows that touch, each cell's inputs on a tie cell of its own
 set spans {}
@@ -51,7 +53,12 @@ foreach band $bands {
                 set net [odb::dbNet_create $block ${group}_${role}_low]
                 foreach iterm [$inst getITerms] {
                     set mterm [$iterm getMTerm]
-                    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+                    if {[$mterm getIoType] ne "INPUT"} {
+                        continue
+                    }
+                    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+                        $iterm connect $spare_clock_net
+                    } elseif {[$mterm getSigType] eq "SIGNAL"} {
                         $iterm connect $net
                     }
                 }

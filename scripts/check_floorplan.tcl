@@ -384,20 +384,20 @@ set top_layer [lindex [split $signal_layers -] 1]
 if {$level eq "hcl_part" && [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel] > 6} {
     fail "routing: signal layers reach $top_layer, above Metal5"
 }
+# signal wiring above Metal5, read from the DEF's NETS section
 set high_wires 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 6} {
-                incr high_wires
-            }
-        }
+set def_channel [open $def_file]
+set in_nets 0
+while {[gets $def_channel line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets} {
+        incr high_wires [regexp -all {\m(TopMetal1|TopMetal2)\M} $line]
     }
 }
+close $def_channel
 if {$level eq "hcl_part" && $high_wires} {
     fail "routing: $high_wires signal wires above Metal5"
 } else {
@@ -473,6 +473,10 @@ proc scan_successor {net} {
 
 set scan_flops 0
 foreach inst $cells {
+    # spare flops stay out of the chains until an ECO uses them
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[[$inst getMaster] getName] in $scan_masters} {
         incr scan_flops
     } elseif {[[$inst getMaster] getName] in [dict keys $scan_twins]} {

@@ -124,16 +124,24 @@ dict for {group members} $groups {
                 continue
             }
             set net [$iterm getNet]
-            set tied 0
+            set driver ""
             if {$net ne "NULL"} {
                 foreach other [$net getITerms] {
-                    if {[$other isOutputSignal] && [regexp {^sg13g2_tie(lo|hi)$} [[[$other getInst] getMaster] getName]]} {
-                        set tied 1
+                    if {[$other isOutputSignal]} {
+                        set driver [[[$other getInst] getMaster] getName]
                     }
                 }
+                if {[llength [$net getBTerms]]} {
+                    set driver port
+                }
             }
-            if {!$tied} {
-                lappend broken "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+            set pin [[$iterm getMTerm] getName]
+            set tied [regexp {^sg13g2_tie(lo|hi)$} $driver]
+            # the flops' clock pins hang on the clock tree, every other input on a tie cell
+            if {$pin eq "CLK" && ($driver eq "" || $tied)} {
+                lappend broken "[$inst getName]/CLK is not clocked"
+            } elseif {$pin ne "CLK" && !$tied} {
+                lappend broken "[$inst getName]/$pin is not tied"
             }
         }
         set box [$inst getBBox]
@@ -147,7 +155,7 @@ if {![dict size $groups]} {
 } elseif {[llength $broken]} {
     fail "spares: [llength $broken] faults, first [join [lrange $broken 0 4] {; }]"
 } else {
-    pass "spares: [dict size $groups] complete groups, every input tied"
+    pass "spares: [dict size $groups] complete groups, inputs tied and flops clocked"
 }
 
 # grid pitch as the widest gap from a group to its nearest neighbour

@@ -4,8 +4,8 @@ import time
 import pya
 
 # run as: klayout -zz -r fill_gds.py -rd input=GDS -rd output=GDS -rd layers="Metal1 ..." [-rd blocks="CELL ..."]
-# Fill goes into the top cell alone, on the kit's filler datatype. Metal fill stays off the blocks named, whose own
-# gds holds their fill, and device layers stay off every cell.
+# Fill goes into the top cell alone, on the kit's filler datatype. Fill on Metal1 to Metal5 stays off the blocks
+# named, whose own gds holds it, and device layers stay off every cell.
 
 TILE = 400.0
 
@@ -29,6 +29,7 @@ RULES = {
     "TopMetal2": ((134, 0), 3.05, [(5.0, 10.0)], 3.0, [(26, 0, 4.9)], []),
 }
 DEVICE_LAYERS = ("Activ", "GatPoly")
+BLOCK_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 
 layout = pya.Layout()
 layout.read(input)
@@ -73,7 +74,11 @@ for name in layers.split():
         cell = layout.create_cell("%s_FILL_%s_%gx%g" % (top.name, name, width, height))
         cell.shapes(fill_layer).insert(pya.Box(um(half), um(half), um(half + width), um(half + height)))
         patterns.append((cell.cell_index(), pya.Box(0, 0, um(width + spacing), um(height + spacing))))
-    outside = cell_outlines if name in DEVICE_LAYERS else block_outlines
+    outside = pya.Region()
+    if name in DEVICE_LAYERS:
+        outside = cell_outlines
+    elif name in BLOCK_LAYERS:
+        outside = block_outlines
     reach = um(max([distance] + [d for _, _, d in keepouts + edges]) + 1.0)
     placed = 0
     y = die.bottom
@@ -81,7 +86,11 @@ for name in layers.split():
         x = die.left
         while x < die.right:
             tile = pya.Box(x, y, min(x + um(TILE), die.right), min(y + um(TILE), die.top))
-            near = tile.enlarged(reach, reach)
+            x += um(TILE)
+            room = pya.Region(tile) - outside
+            if room.is_empty():
+                continue
+            near = room.bbox().enlarged(reach, reach)
             blocked = shapes_near(layer, datatype, near).sized(um(distance - half))
             blocked += shapes_near(*nofill, near)
             for other_layer, other_datatype, other_distance in keepouts:
@@ -89,8 +98,7 @@ for name in layers.split():
             for other_layer, other_datatype, other_distance in edges:
                 shapes = shapes_near(other_layer, other_datatype, near)
                 blocked += shapes.sized(um(other_distance - half)) - shapes.sized(-um(other_distance - half))
-            blocked += outside & pya.Region(near)
-            room = pya.Region(tile) - blocked
+            room -= blocked
             for cell_index, footprint in patterns:
                 if room.is_empty():
                     break
@@ -100,7 +108,6 @@ for name in layers.split():
                                 pya.Vector(0, footprint.height()), None, left)
                 placed += top.child_instances() - before
                 room = left
-            x += um(TILE)
         y += um(TILE)
     print("fill_gds: %s, %d fills, %.0f s" % (name, placed, time.time() - started))
     sys.stdout.flush()
