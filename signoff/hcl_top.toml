@@ -42,3 +42,11 @@ input_ns = [0.0, 1.875]
 output_ns = [0.0, 1.875]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# the five taps per rail on TopMetal2 that flow/grid_hcl_top.tcl draws: three south, one west, one east
+[power]
+sources.VDD = [["TopMetal2", 1411.92, 34.14], ["TopMetal2", 2823.84, 34.14], ["TopMetal2", 4235.76, 34.14], ["TopMetal2", 28.34, 934.14], ["TopMetal2", 5625.08, 934.14]]
+sources.VSS = [["TopMetal2", 1411.92, 4.14], ["TopMetal2", 2823.84, 4.14], ["TopMetal2", 4235.76, 4.14], ["TopMetal2", 18.22, 964.14], ["TopMetal2", 5615.08, 964.14]]
+
+[decks]
+extra_rules = false
