@@ -248,10 +248,11 @@ Port                      Dir    Meaning
 ``edge_w_hit[23:0]``      out    that hit
 ``edge_w_label[3:0]``     out    its label
 ``edge_w_new``            out    its label was allocated by it
-``edge_w_clear``          out    region 0 cleared its window (idle, jump)
+``edge_w_clear``          out    region 0 cleared its window (idle limit, BIST end)
 ``edge_w_room``           in     the top can take a border merge from region 0
 ``edge_e_*``              both   the same for region 3
-``ring_in``, ``ring_out``  both   ring serial input and output
+``ring_in``                in     ring serial input
+``ring_out``               out    ring serial output
 ``bist_*``                both   BIST bus, below
 ``scan_en``               in     scan shift enable
 ``test_mode``             in     test mode
@@ -439,20 +440,20 @@ then fall, and the ports open. The failure bits are read through a snapshot.
 
 BIST ports of ``hcl_part``:
 
-====================  =====  ================================================
-Port                  Dir    Meaning
-====================  =====  ================================================
-``bist_hold``         in     lower every ``mx_ready``, drain the rings
-``bist_mode``         in     the SRAMs' BIST ports are selected
-``bist_men``          in     memory enable, both ports
-``bist_wen``          in     write enable, port A
-``bist_ren``          in     read enable, port B
-``bist_addr[7:0]``    in     address, both ports
-``bist_wdata[31:0]``  in     write data
-``bist_expect[31:0]`` in     expected read data
-``bist_check``        in     compare the read data registered this cycle
-``bist_clear``        in     one-cycle clear at the end of a BIST
-``bist_idle``         out    pipelines, rings, queues, lanes and edge
-                             registers are empty
-``bist_fail[3:0]``    out    sticky failure bits, cleared at a BIST start
-====================  =====  ================================================
+=====================  =====  ================================================
+Port                   Dir    Meaning
+=====================  =====  ================================================
+``bist_hold``          in     lower every ``mx_ready``, drain the rings
+``bist_mode``          in     the SRAMs' BIST ports are selected
+``bist_men``           in     memory enable, both ports
+``bist_wen``           in     write enable, port A
+``bist_ren``           in     read enable, port B
+``bist_addr[7:0]``     in     address, both ports
+``bist_wdata[31:0]``   in     write data
+``bist_expect[31:0]``  in     expected read data
+``bist_check``         in     compare the read data registered this cycle
+``bist_clear``         in     one-cycle clear at the end of a BIST
+``bist_idle``          out    pipelines, rings, queues, lanes and edge
+                              registers are empty
+``bist_fail[3:0]``     out    sticky failure bits, cleared at a BIST start
+=====================  =====  ================================================

@@ -230,20 +230,25 @@ and the east station at the east end. Each FIFO SRAM has at least 40 um of
 logic rows on its pin side; where that band and 52% cannot both hold, the band
 wins. The outline is about 3.5 to 1.
 
-The strip is as low as the FIFO SRAMs allow: 136.97 um of macro, 45.36 um of
-rows on its pin side and the halos give 200.34 um. Its length follows from the
+The strip is as low as the FIFO SRAMs allow. Each FIFO SRAM has 80 um of
+rows on its pin side, twice the plan's least band, because at 40 um the
+top's global route had 940 nets to pass under the east SRAM on 341 tracks.
+For the same reason the two SRAMs stand 900 um apart, with the event builder
+between them. The SRAM (136.97 um), the band and the halos give a strip of
+234.36 um. A band of 26.46 um of rows along the north edge holds the matrix
+port buffers above the partitions. The strip's length follows from the
 partitions, four of 1386.24 um with three channels of 29.76 um. The top's
-standard cells (413,514 um2 with scan flops) then fill 44.2% of the strip
-less the FIFO SRAMs, so the band wins over 52% and the shortfall of 7.8
-points is recorded.
+standard cells then fill 36.7% of the strip less the FIFO SRAMs at the
+floorplan, so the band wins over 52% and the shortfall is recorded.
 
 =========================  =====================================
 Top figure                 Value
 =========================  =====================================
-Die                        5643.84 by 1595.16 um (3.54 to 1)
+Die                        5643.84 by 1655.64 um (3.41 to 1)
 Channels                   29.76 um
-Strip height               200.34 um
-Utilization at floorplan   44.2%
+Strip height               234.36 um
+FIFO SRAM band             80 um, SRAMs 900 um apart
+Utilization at floorplan   36.7%
 =========================  =====================================
 
 Power
