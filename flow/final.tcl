@@ -8,6 +8,15 @@ set dbu [$block getDbUnitsPerMicron]
 
 set antenna_count [check_antennas -report_file $results/6_final_antennas.rpt]
 
+# an inner net may keep the name of a port that scan stitching moved to another net; a netlist then joins
+# the two by name, so such nets are renamed
+foreach net [$block getNets] {
+    set port [$block findBTerm [$net getName]]
+    if {$port ne "NULL" && [$port getNet] ne $net} {
+        $net rename "[$net getName]_inner"
+    }
+}
+
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v

@@ -50,3 +50,45 @@ sources.VSS = [["TopMetal2", 1411.92, 4.14], ["TopMetal2", 2823.84, 4.14], ["Top
 
 [decks]
 extra_rules = false
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_east_registers.u_snapshot_core.acknowledge", "u_east_registers.u_snapshot_ring.request", "u_west_registers.bist_acknowledge", "u_west_registers.u_apply_core.acknowledge", "u_west_registers.u_apply_core.loaded", "u_west_registers.u_apply_core.reload_request", "u_west_registers.u_apply_ring.request", "u_west_registers.u_bist_ring.request", "u_west_registers.u_snapshot_core.acknowledge", "u_west_registers.u_snapshot_ring.request"]
+reason = "levels of the apply, reload, BIST start and snapshot handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset also clears the ring-side synchronizer of the reload request, so a core reset always asks for a reload"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition releases both resets through its own synchronizers, which its own run checks"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_west_registers.u_snapshot_core.held_status", "u_east_registers.u_snapshot_core.held_status"]
+to = ["u_west_registers.u_snapshot_ring.status_out", "u_east_registers.u_snapshot_ring.status_out"]
+reason = "held status, captured in the ring domain after the synchronized snapshot acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_west_registers.u_apply_ring.held_data"]
+to = ["u_west_registers.u_apply_core.config_out"]
+reason = "held configuration, captured in the core after the synchronized apply request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins pass straight through the synchronizers, so scan controls the resets"
