@@ -419,7 +419,8 @@ values. ``ring_out`` is low while the ring reset is asserted. The held
 register and the request are not changed asynchronously: an apply in progress
 completes with the data it started with, and only then does the held register
 return to the reset value of ``CONFIG``. The core keeps the configuration that
-it has applied, so traffic goes on.
+it has applied, so traffic goes on. A core reset after a ring reset therefore
+reloads the reset value of ``CONFIG``.
 
 BIST
 ----

@@ -1080,6 +1080,43 @@ module hcl_tb;
       $display("first frame after the ring reset was dropped");
   endtask
 
+  // the ring reset is asserted while ring_out carries the data bits of a broadcast read, and a core reset follows
+  // before the next ring_clk edge, so no apply can be in progress and the reload must bring the reset CONFIG
+  task automatic ring_reset_in_frame(int length);
+    bit [28:0] frame;
+    frame = {1'b1, 4'(BROADCAST), 1'b0, 6'(REG_ID), 16'hffff, 1'b0};
+    @(negedge ring_clk);
+    ring_busy = 1;
+    for (int index = 28; index >= 10; index--) begin
+      ring_in = frame[index];
+      @(negedge ring_clk);
+    end
+    @(posedge ring_clk);
+    #2;
+    intent(ring_out == 1'b1, "ring_out high when the ring reset is asserted");
+    ring_rst_n = 1'b0;
+    ring_in = 1'b0;
+    #1;
+    if (ring_out)
+      fail("ring_out high right after the ring reset was asserted");
+    fork
+      core_reset(4);
+      begin
+        repeat (length) begin
+          @(posedge ring_clk);
+          #1;
+          if (ring_out)
+            fail("ring_out high after a ring_clk edge during the ring reset");
+        end
+        @(negedge ring_clk);
+        #7;
+        ring_rst_n = 1'b1;
+        repeat (2) @(negedge ring_clk);
+        ring_busy = 0;
+      end
+    join
+  endtask
+
   task automatic check_station_defaults();
     for (int station = 0; station <= 4; station++) begin
       ring_expect(station, REG_CONFIG, 16'h2003, "CONFIG after ring reset");
@@ -1141,6 +1178,21 @@ module hcl_tb;
     cycles(600);
     stop_traffic();
     settle();
+    check_counters();
+
+    // with W = 2 held, a ring reset and then a core reset leave every partition at W = 4
+    apply_config(2, 150);
+    settle();
+    ring_reset_in_frame(6);
+    model.window_crossings = 4;
+    model.idle_limit = 512;
+    for (int region = 1; region < REGIONS; region += 4) begin
+      send(region, make_hit(3, pixel_addr(40, 0), 0, 100));
+      send(region, make_hit(9, pixel_addr(80, 0), 0, 102));
+      intent(last_label[region] == 1, "label 0 still taken two crossings later");
+    end
+    settle();
+    check_station_defaults();
     check_counters();
   endtask
 
