@@ -1,5 +1,5 @@
 CI_LEVELS := part top
-CI_BENCH_GROUPS := lock,design,bench,mutants
+CI_BENCH_GROUPS := lock,design,bench,coverage,mutants
 CI_CORES := 4
 CI_SIGNOFF := $(BUILD)/signoff
 CI_STEPS := ci-bench ci-flow equivalence-part $(addprefix ci-early-,$(CI_LEVELS))
