@@ -11,7 +11,9 @@ TILE = 400.0
 
 # name: drawn layer, least distance to it, fill sizes from the largest down, spacing between fills,
 # keep-outs from other layers as (layer, datatype, distance) and from the edges of a layer alike
-METAL_SIZES = [(4.0, 4.0), (2.0, 2.0), (1.0, 1.0), (0.5, 0.5)]
+# no fill is narrower than 1.0 um (the kit's MxFil.a1); the 1.4 um squares and 1.0 by 2.4 um bars fill the
+# slots that 0.5 um squares filled before, which keeps Metal2 above its 35% window in the partition
+METAL_SIZES = [(4.0, 4.0), (2.0, 2.0), (1.4, 1.4), (1.0, 2.4), (2.4, 1.0), (1.0, 1.0)]
 RULES = {
     "Activ": ((1, 0), 0.42, [(3.4, 3.4)], 1.6,
               [(5, 0, 1.1), (6, 0, 1.1), (26, 0, 1.0)], [(31, 0, 1.0), (46, 21, 1.5)]),
