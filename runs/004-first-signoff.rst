@@ -74,3 +74,36 @@ ECO on the routed top. LVS waits for the partition's own pass.
 Everything that failed stands in ``signoff/pending``. Not run here: the
 flat timing, scan, reset and BIST scripts on these netlists, and the density
 deck on the merged GDS.
+
+Own checks
+----------
+
+``make own-checks`` ran on the same layouts, with the sign-off runs'
+parasitics for flat timing.
+
+================================  =============================================
+Check                             Result
+================================  =============================================
+Scan flush, partition             16 chains of up to 408 flops, none failed
+Scan flush, top                   80 chains, none failed
+Four-state reset, both levels     no unknown control output in 700 cycles
+BIST on the final netlists        BIST_STATUS 0002, BIST_PARTS 0000; with one
+                                  stuck SRAM cell 0006 and 0200, as required
+Flat timing, func, slow           setup -0.216 ns (u_part2's mx_ready to its
+                                  pin), hold +0.211 ns
+Flat timing, func, fast           setup +1.453 ns, hold +0.070 ns
+Flat timing, shift, slow / fast   setup +5.329 / +6.738 ns, hold +0.211 /
+                                  +0.070 ns
+Decap, fill, spares               6.00% of rows at both levels, no empty site,
+                                  farthest cell 140.7 um (partition) and
+                                  137.1 um (top) from a spare group
+Metal density, merged GDS         Metal1 to Metal5 36.2 to 49.0%, TopMetal1
+                                  38.0%, TopMetal2 39.7%
+IR sum                            not formed: the top's report was not written
+================================  =============================================
+
+The reset check passes since the idle count waits for the configuration
+(commit 158374b); on the earlier netlists the control outputs were unknown
+for 669 of 700 cycles. Shift-mode flat timing passes since the reset inputs
+are bounded by the mode's period (commit 1ff0c42); before, the reset paths
+missed by 3.49 ns against 7.5 ns.
