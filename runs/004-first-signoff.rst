@@ -69,7 +69,19 @@ The tie net of the top's own scan outputs kept the name of scan_out[64] after
 the scan stitch moved the port to the chain, and a netlist joins the two by
 name; the final stage now renames such nets. The crossings are listed in the
 configuration. The two electrical misses and the BIST bus path are left for an
-ECO on the routed top. LVS waits for the partition's own pass.
+ECO on the routed top. LVS and the levels check wait for the partition's own
+pass. The kit's DRC (main rules; the extra rules are left out above 10,000
+cells, as at a release) found 5,421 markers: the top's fill comes within
+0.42 um of the partitions' metal along their north and south edges, and six
+Metal4 spacing markers lie on the partitions' south edge.
+
+::
+
+    fail rule/M5Fil.c: 3413 of '5.18. M5Fil.c : Min. Metal5:filler space to Metal5 is 0.42 um' ...
+    fail rule/M4.b: 6 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 um.' at (279.52, 238.37) ...
+
+The mutant check stayed open at 25 of 30, as listed. The top's static drop
+is 0.164% at its five taps per rail.
 
 Everything that failed stands in ``signoff/pending``. Not run here: the
 flat timing, scan, reset and BIST scripts on these netlists, and the density
@@ -99,7 +111,7 @@ Decap, fill, spares               6.00% of rows at both levels, no empty site,
                                   137.1 um (top) from a spare group
 Metal density, merged GDS         Metal1 to Metal5 36.2 to 49.0%, TopMetal1
                                   38.0%, TopMetal2 39.7%
-IR sum                            not formed: the top's report was not written
+IR sum                            1.25 x (0.072% + 0.164%) = 0.294%, limit 2%
 ================================  =============================================
 
 The reset check passes since the idle count waits for the configuration
