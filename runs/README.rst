@@ -4,18 +4,17 @@ Runs
 Each row is one run that decided something. Timing is setup at the slow
 corner in ``func`` (5% derates, 0.2 ns uncertainty), with ideal clocks before
 the clock tree, and hold at the fast corner. The DRC column counts the
-router's markers at route and the kit's deck at sign-off (the partition's
-fill markers are counted in its record). Records of the runs are in the files named in the last column.
+router's markers at route and the kit's deck at sign-off. Records of the runs are in the files named in the last column.
 
-========  =========  ===============  ========  ==========  ==========  ========  =====  =================  =============================
-Level     Commit     Stage reached    WNS (ns)  TNS (ns)    Hold (ns)   Overflow  DRC    Cell area (um2)    Record
-========  =========  ===============  ========  ==========  ==========  ========  =====  =================  =============================
-region    5363da4    synthesis        +0.03     0           not run     n/a       n/a    136,763            001-window-depth.rst
-hcl_part  5363da4    placement        -0.675    -33.3       not run     not run   n/a    694,462            002-first-placement.rst
-hcl_part  a1e12b2    placement        +0.531    0           not run     not run   n/a    694,462            002-first-placement.rst
-hcl_top   a1e12b2    placement        +0.180    0           not run     not run   n/a    413,514            002-first-placement.rst
-hcl_part  86c1217    route            +0.299    0           +0.062      0         0      805,938            003-first-route.rst
-hcl_top   86c1217    route            +0.115    0           +0.062      0         0      522,268            003-first-route.rst
-hcl_part  86c1217    sign-off         +0.330    0           +0.079      0         fill   805,938            004-first-signoff.rst
-hcl_top   86c1217    sign-off         -0.188    -0.203      met         0         5,421  522,268            004-first-signoff.rst
-========  =========  ===============  ========  ==========  ==========  ========  =====  =================  =============================
+========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
+Level     Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Cell area (um2)  Record
+========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
+region    5363da4  synthesis      +0.03     0         not run    n/a       n/a      136,763          001-window-depth.rst
+hcl_part  5363da4  placement      -0.675    -33.3     not run    not run   n/a      694,462          002-first-placement.rst
+hcl_part  a1e12b2  placement      +0.531    0         not run    not run   n/a      694,462          002-first-placement.rst
+hcl_top   a1e12b2  placement      +0.180    0         not run    not run   n/a      413,514          002-first-placement.rst
+hcl_part  86c1217  route          +0.299    0         +0.062     0         0        805,938          003-first-route.rst
+hcl_top   86c1217  route          +0.115    0         +0.062     0         0        522,268          003-first-route.rst
+hcl_part  86c1217  sign-off       +0.330    0         +0.079     0         542,792  805,938          004-first-signoff.rst
+hcl_top   86c1217  sign-off       -0.188    -0.203    +0.106     0         5,421    522,268          004-first-signoff.rst
+========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
