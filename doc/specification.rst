@@ -207,11 +207,13 @@ square.
 =========================  =====================================
 Partition figure           Value
 =========================  =====================================
-Die                        1386.24 by 1387.26 um
-Core                       1376.64 by 1379.70 um
+Die                        1387.20 by 1387.26 um
+Core                       die less 4.80 um left and right and 3.78 um
+                           top and bottom
 Region band                40% of the core height, about 552 um
 SRAM halo                  10 um left and right, 5 um top and bottom
 Utilization at floorplan   45.9%
+Utilization, routed         53.2% (cells without fill and decap)
 =========================  =====================================
 
 The partition routes signals on Metal1 to Metal5. Its grid has horizontal
@@ -237,18 +239,21 @@ For the same reason the two SRAMs stand 900 um apart, with the event builder
 between them. The SRAM (136.97 um), the band and the halos give a strip of
 234.36 um. A band of 26.46 um of rows along the north edge holds the matrix
 port buffers above the partitions. The strip's length follows from the
-partitions, four of 1386.24 um with three channels of 29.76 um. The top's
+partitions, four of 1387.20 um with three channels of 29.76 um. The top's
 standard cells then fill 36.7% of the strip less the FIFO SRAMs at the
 floorplan, so the band wins over 52% and the shortfall is recorded.
 
 =========================  =====================================
 Top figure                 Value
 =========================  =====================================
-Die                        5643.84 by 1655.64 um (3.41 to 1)
+Die                        5647.68 by 1655.64 um (3.41 to 1)
+Core                       die less 4.80 um left and right and 3.78 um
+                           top and bottom
 Channels                   29.76 um
 Strip height               234.36 um
 FIFO SRAM band             80 um, SRAMs 900 um apart
 Utilization at floorplan   36.7%
+Utilization, routed         46.5%
 =========================  =====================================
 
 Power

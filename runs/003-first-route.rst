@@ -52,3 +52,18 @@ registers land within about 0.1 ns of the top's mean.
 Unchecked in this run: the kit's DRC on the top and its density deck on the
 merged GDS, LVS, IR, and the sign-off command's own timing with its
 extraction, which the whole sign-off runs give.
+
+Outline at RTL freeze
+---------------------
+
+============================  ======================  =======================
+Figure                        hcl_part                hcl_top
+============================  ======================  =======================
+Die                           1387.20 by 1387.26 um   5647.68 by 1655.64 um
+Core margin                   4.80 um by 3.78 um      4.80 um by 3.78 um
+Aspect ratio                  1.0 to 1                3.41 to 1
+Channels between partitions                           29.76 um
+Strip height                                          234.36 um
+Utilization, floorplan        45.9%                   36.7%
+Utilization, routed           53.2%                   46.5%
+============================  ======================  =======================
