@@ -233,7 +233,7 @@ logic rows on its pin side; where that band and 52% cannot both hold, the band
 wins. The outline is about 3.5 to 1.
 
 The strip is as low as the FIFO SRAMs allow. Each FIFO SRAM has 80 um of
-rows on its pin side, twice the plan's least band, because at 40 um the
+rows on its pin side, twice the least band of 40 um, because at 40 um the
 top's global route had 940 nets to pass under the east SRAM on 341 tracks.
 For the same reason the two SRAMs stand 900 um apart, with the event builder
 between them. The SRAM (136.97 um), the band and the halos give a strip of

@@ -22,7 +22,7 @@ the merge queue 766 and decode 115.
 Each step of two entries moves the region by about 700 cells, so the depth
 cannot bring a partition near the estimate of 18,000 cells: the flat
 partition at depth 8 synthesized to 43,181 cells (6,271 registers). Depth 6
-comes nearest the estimates and is the chosen depth. The plan's estimate
+comes nearest the estimates and is the chosen depth. The estimate
 assumed about 2,900 flops for a partition, against about 5,700 as built, of
 which the merge queues, the ring release groups and prefetch, and the
 pipeline registers of the neighbor compare take the most beyond the plan.

@@ -20,7 +20,7 @@ top         grt       -0.064 / -0.270    +0.076           +0.237
 top         final     +0.115 / 0         +0.062           +0.145
 ==========  ========  =================  ===============  ===============
 
-The first top floorplan followed the plan's 40 um band under each FIFO SRAM
+The first top floorplan had a 40 um band under each FIFO SRAM
 and 300 um between the SRAMs. Its global route failed: 940 nets had to pass
 under the east SRAM on 341 tracks, because the event builder's inputs from
 u_part2 and u_part3 and the border queues all crossed there. The band went
