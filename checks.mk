@@ -45,8 +45,7 @@ check-reset-top:
 	@$(call netlist_sim,reset_top,hcl_top_netlist_tb,$(TOP_NETLISTS),+test=reset)
 
 # memory test over the register ring, clean and with one stuck sram cell that it must report
-# registers start at random values, as in silicon, because the core's idle counters stay unknown from an unknown
-# start until a hit arrives (see the reset check)
+# registers start at random values, as in silicon
 check-bist:
 	@$(call netlist_sim,bist_top,hcl_top_netlist_tb,$(TOP_NETLISTS),+test=bist,random)
 	@$(call netlist_sim,bist_top_fault,hcl_top_netlist_tb,$(TOP_NETLISTS),+test=bist +fault +expect_fault,random)
