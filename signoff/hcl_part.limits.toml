@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline at 46% utilization, fixed at RTL freeze (1387.20 by 1387.26 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1925000

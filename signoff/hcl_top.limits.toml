@@ -58,3 +58,8 @@ against = "mean"
 [[goal]]
 figure = "bench_hits_per_cycle"
 min = 2.0
+
+# outline at 52% utilization in the strip: 5647.68 um wide, strip of 47 rows (177.66 um), 1598.94 um high
+[[goal]]
+figure = "die_area_um2"
+max = 9031000
