@@ -1,5 +1,6 @@
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
+SIGNOFF := signoff
 THREADS := 4
 
 # $(call synthesize,TOP,BLACK_BOXES,FILES)
