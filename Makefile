@@ -183,6 +183,7 @@ clean-top:
 
 -include ci.mk
 -include checks.mk
+-include release.mk
 
 # the README's picture, drawn by flow/image.tcl from the placed top
 doc/images/hcl_top_layout.png: $(TOP)/2_place.png
