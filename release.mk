@@ -1,8 +1,12 @@
 RELEASE_STEPS := signoff-part signoff-top own-checks
 RELEASE_LOGS := $(BUILD)/release
 SIGNOFF_CORES := 8
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := hcl_part hcl_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: signoff signoff-part signoff-top
+.PHONY: signoff signoff-part signoff-top handoff
 
 # whole sign-off runs
 # every step runs even after one fails, so a single run gives the verdict of every level; a step without a
@@ -33,3 +37,49 @@ signoff-part: route-part views-part gds-part
 # the top reads the partition's views and gds as a macro
 signoff-top: route-top gds-top views-part gds-part
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/hcl_top.toml -D part=$(PART) --out $(BUILD)/signoff/hcl_top
+
+# handoff
+HANDOFF_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(BUILD)/signoff/$(level)/parasitics/$(corner).spef))
+HANDOFF_INPUTS := $(TOP)/6_final_merged.gds $(PART)/6_final.gds $(PART)/hcl_part.lef \
+	$(foreach corner,slow typ fast,$(PART)/hcl_part_$(corner).lib) \
+	$(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/6_final.odb) $(HANDOFF_SPEFS)
+# every stage that the handoff reads from, with what it built last
+HANDOFF_STAMPS := $(foreach level,$(HANDOFF_LEVELS),$(foreach stage,synth floorplan place cts grt route final,\
+	--stamp $(STAMPS)/$(level)_$(stage)=$(BUILD)/$(level)/6_final.odb)) \
+	--stamp $(STAMPS)/hcl_part_views=$(PART)/hcl_part_slow.lib --stamp $(STAMPS)/stream=$(TOP)/6_final.gds \
+	--stamp $(STAMPS)/fill=$(TOP)/6_final_merged.gds
+
+# $(call handoff_layout,LEVEL,SCRIPT,LOG,ENVIRONMENT)
+handoff_layout = LEVEL=$(1) RESULTS=$(BUILD)/$(1) PART_RESULTS=$(PART) $(4) \
+	$(LAYOUT) -threads $(THREADS) -exit flow/$(2).tcl > $(RELEASE_LOGS)/$(3).log 2>&1 \
+	|| { tail -20 $(RELEASE_LOGS)/$(3).log; echo "handoff: FAIL, flow/$(2).tcl on $(1)"; exit 1; }
+
+# never starts a build: it packs what the last runs left, and fails on any missing piece
+handoff:
+	@missing=0; \
+	for file in $(HANDOFF_INPUTS); do \
+		test -r $$file || { echo "handoff: FAIL, $$file is missing"; missing=1; }; \
+	done; \
+	exit $$missing
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF) $(RELEASE_LOGS)
+
+	cp $(TOP)/6_final_merged.gds $(HANDOFF)/hcl_top.gds
+	cp $(PART)/6_final.gds $(HANDOFF)/hcl_part.gds
+	cp $(PART)/hcl_part.lef $(PART)/hcl_part_slow.lib $(PART)/hcl_part_typ.lib $(PART)/hcl_part_fast.lib $(HANDOFF)/
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+		cp $(BUILD)/signoff/$(level)/parasitics/$(corner).spef $(HANDOFF)/$(level)_$(corner).spef$(newline)))
+
+	$(foreach level,$(HANDOFF_LEVELS),@$(call handoff_layout,$(level),handoff_netlists,handoff_netlists_$(level),\
+		NETLIST=$(HANDOFF)/$(level).v SUPPLY_NETLIST=$(HANDOFF)/$(level)_supply.v)$(newline))
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+		@$(call handoff_layout,$(level),handoff_sdc,handoff_sdc_$(level)_$(mode),SIGNOFF_MODE=$(mode) \
+		SPEF=$(BUILD)/signoff/$(level)/parasitics/slow_1p08V_125C.spef SDC=$(HANDOFF)/$(level)_$(mode).sdc)$(newline)))
+
+	@$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_STAMPS)
+
+define newline
+
+
+endef
