@@ -11,7 +11,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
 COMMON_FLOW := flow/read.tcl flow/scan_twins.tcl flow/tracks.tcl
-TREE_FLOW := $(COMMON_FLOW) flow/constraints_after_tree.tcl flow/report_timing.tcl
+TREE_FLOW := $(COMMON_FLOW) flow/constraints_after_tree.tcl flow/report_timing.tcl flow/port_buffers.tcl
 level_flow = flow/settings_$(1).tcl constraints/$(1).sdc
 
 # content stamps
@@ -29,7 +29,7 @@ $(eval $(call stamp_rule,hcl_part_synth,$(PART_RTL) constraints/hcl_part.sdc too
 $(eval $(call stamp_rule,hcl_top_synth,$(TOP_RTL) constraints/hcl_top.sdc tools/synth.tcl))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_floorplan,$(call level_flow,$(level)) \
 	$(COMMON_FLOW) flow/floorplan.tcl flow/scan_swap.tcl flow/floorplan_$(level).tcl flow/pins_$(level).tcl \
-	flow/grid_$(level).tcl)))
+	flow/pin_places_$(level).tcl flow/grid_$(level).tcl)))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_place,$(call level_flow,$(level)) \
 	$(COMMON_FLOW) flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl)))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_cts,$(call level_flow,$(level)) \
@@ -174,6 +174,14 @@ check-top-density: $(TOP)/6_final_merged.gds
 	@count=$$(grep -c "<item>" $(TOP)/density.lyrdb); echo "density: $$count markers"; test $$count -eq 0
 
 ci-flow: place-part check-part
+
+# a proposal of pin places for a new outline: the floorplan with the pins planned, written out as the fixed table
+plan-pins-%: $(BUILD)/%/synth.v FORCE
+	@mkdir -p $(BUILD)/plan_$*
+	cp $(BUILD)/$*/synth.v $(BUILD)/$*/synchronizers.txt $(BUILD)/plan_$*/
+	LEVEL=$* RESULTS=$(BUILD)/plan_$* PART_RESULTS=$(PART) PLAN_PINS=1 $(LAYOUT) -threads $(THREADS) \
+		-exit flow/floorplan.tcl > $(BUILD)/plan_$*/floorplan.log 2>&1
+	LEVEL=$* RESULTS=$(BUILD)/plan_$* OUT=flow/pin_places_$*.tcl $(LAYOUT) -threads $(THREADS) -exit flow/write_pin_places.tcl
 
 clean-part:
 	rm -rf $(PART) $(STAMPS)/hcl_part_*

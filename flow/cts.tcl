@@ -23,8 +23,10 @@ detailed_placement
 
 source [file dirname [info script]]/constraints_after_tree.tcl
 estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+source [file dirname [info script]]/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 

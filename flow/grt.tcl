@@ -18,8 +18,10 @@ estimate_parasitics -global_routing
 
 # repair on the global routes
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+source [file dirname [info script]]/port_buffers.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/4_grt_congestion.rpt
 

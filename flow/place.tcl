@@ -10,7 +10,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 global_placement -timing_driven -density $place_density -skip_initial_place -incremental
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 repair_timing -setup -setup_margin $setup_margin

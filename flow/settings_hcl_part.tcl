@@ -1,26 +1,22 @@
 # floorplan
+# the outline is fixed at RTL freeze: the cell area then at 46% utilization, a square core no narrower than
+# the sram stack and its logic columns
 set utilization 0.46
+set die_size {1387.20 1387.26}
 set core_margin {4.80 3.78}
-set min_column 180.0
 set band_share 0.40
 set region_pattern {^g_region\\?\[(\d+)\\?\]\.}
-set channel_logic {*.u_ring.*}
-# hard fences on the region logic cost about 0.5 ns of setup slack at placement, since the unnamed gates
-# between a region and its ring stay outside them, so the slices are held by the matrix pins alone
-set region_fences 0
-set south_strip 30.24
-set pair_gap 5.04
-set min_channel 40.0
 set macro_halo {10.0 5.0}
 set min_row_width 14.0
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# sram slots from north to south, with the region whose ram sits there
-set sram_slots {
-    {0 R0}
-    {1 MX}
-    {2 R0}
-    {3 MX}
+# sram places from north to south: region, lower left corner and orientation
+# the north pair sits under the region band, and the channel between the pairs carries the ring and the lanes
+set sram_places {
+    {0 342.32 689.63 R0}
+    {1 342.32 432.83 MX}
+    {2 342.32 290.82 R0}
+    {3 342.32 34.02 MX}
 }
 
 # routing
@@ -49,6 +45,10 @@ set scan_chains {
 set scan_max_length 500
 
 # placement
+# repairs aim this far inside the Liberty limits of every corner loaded, since the sram's transition limit is
+# tighter at the fast and typical corners than at the slow one that placement reads
+set slew_margin 20
+set cap_margin 15
 set place_density 0.62
 set setup_margin 0.0
 

@@ -42,6 +42,10 @@ set scan_chains {
 set scan_max_length 500
 
 # placement
+# repairs aim this far inside the Liberty limits of every corner loaded, since the sram's transition limit is
+# tighter at the fast and typical corners than at the slow one that placement reads
+set slew_margin 20
+set cap_margin 15
 set place_density 0.65
 set setup_margin 0.0
 

@@ -140,6 +140,88 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 pass "macros: [llength $macros] checked for place, grid, orientation, overlap and halo"
 
+# the outline, macro places and pin places are fixed figures of the settings
+set outline_misses {}
+lassign $die_size die_width die_height
+if {[$die xMin] != 0 || [$die yMin] != 0 || [$die xMax] != round($die_width * $dbu) || [$die yMax] != round($die_height * $dbu)} {
+    lappend outline_misses [format "die %.2f x %.2f um, not %.2f x %.2f" [um [$die xMax]] [um [$die yMax]] $die_width $die_height]
+}
+set rows_box [$block getCoreArea]
+if {[$rows_box xMin] != [$core xMin] || [$rows_box yMin] != [$core yMin] || [$rows_box xMax] != [$core xMax] || [$rows_box yMax] != [$core yMax]} {
+    lappend outline_misses "core area differs from the die less the core margin"
+}
+set fixed_places {}
+if {$level eq "hcl_part"} {
+    foreach place $sram_places {
+        lassign $place region x y orientation
+        foreach inst $macros {
+            if {[regexp $region_pattern [$inst getName] -> owner] && $owner == $region} {
+                lappend fixed_places $inst $x $y $orientation
+            }
+        }
+    }
+} else {
+    foreach place $macro_places {
+        lassign $place name x y orientation
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend outline_misses "no macro $name"
+            continue
+        }
+        lappend fixed_places $inst $x $y $orientation
+    }
+}
+if {[llength $fixed_places] != 4 * [llength $macros]} {
+    lappend outline_misses "[expr {[llength $fixed_places] / 4}] macro places for [llength $macros] macros"
+}
+foreach {inst x y orientation} $fixed_places {
+    set origin [$inst getLocation]
+    set want_orient [dict get {R0 R0 N R0 MX MX FS MX} $orientation]
+    if {[lindex $origin 0] != round($x * $dbu) || [lindex $origin 1] != round($y * $dbu) || [$inst getOrient] ne $want_orient} {
+        lappend outline_misses [format "%s at (%.2f, %.2f) %s, not (%.2f, %.2f) %s" [$inst getName] \
+            [um [lindex $origin 0]] [um [lindex $origin 1]] [$inst getOrient] $x $y $want_orient]
+    }
+}
+set pin_table [open flow/pin_places_$level.tcl]
+set pins_held 0
+foreach line [split [read $pin_table] \n] {
+    if {![regexp {^place_pin -pin_name \{(.+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} \
+            $line -> name layer x y width height]} {
+        if {$line ne "" && ![string match #* $line]} {
+            lappend outline_misses "unread line of the pin table: $line"
+        }
+        continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+        lappend outline_misses "pin $name is missing"
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set want [list [expr {round(($x - $width / 2) * $dbu)}] [expr {round(($y - $height / 2) * $dbu)}] \
+        [expr {round(($x + $width / 2) * $dbu)}] [expr {round(($y + $height / 2) * $dbu)}]]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $want || [[$box getTechLayer] getName] ne $layer} {
+        lappend outline_misses "pin $name moved from its fixed place"
+        continue
+    }
+    incr pins_held
+}
+close $pin_table
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+    }
+}
+if {$pins_held != $signal_pins} {
+    lappend outline_misses "$pins_held of $signal_pins signal pins held by the pin table"
+}
+if {[llength $outline_misses]} {
+    fail "fixed figures: [join [lrange $outline_misses 0 9] {, }][expr {[llength $outline_misses] > 10 ? " and [expr {[llength $outline_misses] - 10}] more" : ""}]"
+} else {
+    pass "fixed figures: die, core, [llength $macros] macro places and $pins_held pin places as set"
+}
+
 # rows beside macros: none, or at least the least row width
 foreach row [$block getRows] {
     set box [$row getBBox]
