@@ -289,8 +289,69 @@ SRAMs at once, as the Interface specification describes.
 Size
 ----
 
-The window depth is the parameter that moves the size most. It is planned at
-eight and may be set from six to ten after the first synthesis, so that the
-design comes nearest 18,000 cells per partition and 13,000 at the top, 85,000
-as placed. At depth ``d`` a window holds ``d`` entries of 32 bits: timestamp
-(9), label (4), first row (8), double column (4), pixel mask (6) and valid (1).
+The window depth moves the size most. At depth ``d`` a window holds ``d``
+entries of 32 bits: timestamp (9), label (4), first row (8), double column
+(4), pixel mask (6) and valid (1). The depth is six, the least of its range
+of six to ten, so it can take no more cells out of the design.
+
+The requirements estimated 18,000 cells per partition and 13,000 at the top,
+85,000 for all levels as placed. That estimate stands only as an estimate.
+The frozen netlists hold about twice as many cells, and their sizes by unit
+are given below. They were read from ``build/hcl_part/synth.v`` and
+``build/hcl_top/synth.v``, synthesized from the RTL frozen at commit 158374b,
+by ``scripts/size_by_unit.py`` with the slow Liberty of the cells and the
+macros. Areas are in um2 and the cell counts leave out the macros.
+
+Synthesis keeps the instance path in the names of registers, clock gates and
+macros only. Every other cell is counted with the unit of the cells it
+drives (the most common one where it drives several units), and a cell that
+drives only unnamed cells takes its unit from those once they have one. The
+few cells that drive no other cell take the unit of the cells that drive
+them. A
+partition's register station and its BIST registers and compare are counted
+apart, so that the row ``other`` holds only the reset synchronizers.
+
+Partition, all four regions:
+
+=======================================  ======  =====  ==========
+Unit                                      Cells  Flops  Area (um2)
+=======================================  ======  =====  ==========
+window and label table                   13,185  1,464     183,633
+compares                                  6,691    126      71,526
+merge queues                              4,152  1,756     107,351
+ring control and release                  6,175  1,460     114,031
+pipeline                                  4,415    964      78,070
+output arbiter                            2,395     71      26,349
+ring station                              1,744    409      31,809
+BIST bus and compare                        329    118       8,540
+other                                         6      4         232
+total                                    39,092  6,372     621,542
+RM_IHPSG13_2P_256x32_c2_bm_bist (macro)       4      0     385,067
+=======================================  ======  =====  ==========
+
+The pipeline holds the port, decode and result registers, the edge streams,
+the idle count, the counters and the readiness logic. The merge queues
+include merge formation and suppression, and the compares are the neighbor
+compares with their result registers.
+
+Top, without the partitions' contents:
+
+=======================================  ======  =====  ==========
+Unit                                      Cells  Flops  Area (um2)
+=======================================  ======  =====  ==========
+edge copies                               2,108    954      57,492
+border compares and queues               10,592  2,793     211,623
+event builder                             2,558     74      28,402
+FIFO control                                697    354      20,706
+ring stations                             1,356    316      24,786
+BIST                                        384    134       9,228
+other                                        30      4         406
+total                                    17,725  4,629     352,645
+RM_IHPSG13_2P_256x32_c2_bm_bist (macro)       2      0     192,533
+hcl_part (macro)                              4      0   7,435,468
+=======================================  ======  =====  ==========
+
+The area of ``hcl_part`` is that of its timing view. The top's ``other``
+holds its reset synchronizers, the inverters beside them that drive the
+partitions, and the tie cell and buffers that hold the top's own scan outputs
+low until the chains are stitched.
