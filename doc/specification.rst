@@ -355,3 +355,53 @@ The area of ``hcl_part`` is that of its timing view. The top's ``other``
 holds its reset synchronizers, the inverters beside them that drive the
 partitions, and the tie cell and buffers that hold the top's own scan outputs
 low until the chains are stitched.
+
+Growth in the layout
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/cell_classes.py`` sorts the cells of a layout by the names and
+masters that the flow gives them. A synthesized cell that keeps its name is
+counted as from synthesis, even where placement resized it or swapped in its
+scan flop. Port buffers that hold repair turned into delay cells count as
+hold delay cells. Filler, decap and macros are shown apart and are not in
+the total.
+
+Partition, read from ``build/hcl_part/2_place.def`` and
+``build/hcl_part/6_final.def``, laid out at commit 2f48a26 from the frozen
+RTL:
+
+========================  =========  =======  =======
+Class                     synthesis  2_place  6_final
+========================  =========  =======  =======
+antenna diodes                    0        0        4
+spares                            0        0    1,458
+from synthesis               39,092   35,607   35,607
+hold delay cells                  0        0    1,403
+port buffers                      0      351      207
+clock tree                        0        0    1,206
+tie cells                         0      792      792
+repeaters and rebuffers           0    7,507    7,893
+logic remapped by repair          0      313      313
+unclassified                      0        0        0
+total cells                  39,092   44,570   48,883
+filler                            0        0   60,811
+decap                             0        0    7,583
+macros                            4        4        4
+========================  =========  =======  =======
+
+Top: to be filled from ``build/hcl_top/2_place.def`` and
+``build/hcl_top/6_final.def`` once the top's final layout exists.
+
+Repeaters grow most, and nearly all of them are placed by the timing-driven
+global placement. Most of them build fan-out trees rather than cut long
+wires: 1,117 carry ``scan_en`` to the 6,372 scan flops, 901 hold
+``RESET_B`` high on the 4,667 flops that have no reset, 367 spread the two
+synchronized resets and 134 the registered BIST clear. The rest serve about
+1,400 other nets, most of all the decoded hit and the window entries on
+their way to the compares. Placement also removed 3,485 synthesized cells,
+3,287 of them buffers and inverters, so repeaters add about 4,600 cells
+net.
+
+Of the hold delay cells, 911 stand before the data, address and BIST inputs
+of the ring SRAMs, 226 before the matrix port registers, whose inputs carry
+a hold margin of 0.15 ns, and 157 on scan data paths.

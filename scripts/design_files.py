@@ -309,12 +309,15 @@ def read_def(path, with_nets=False):
     components = []
     nets = {}
     sections = set()
+    ended = False
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "DESIGN":
+            if words[:2] == ["END", "DESIGN"]:
+                ended = True
+            elif words[0] == "DESIGN":
                 design = words[1]
             elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                 dbu = int(words[3])
@@ -336,8 +339,8 @@ def read_def(path, with_nets=False):
                     nets[name] = connections
                 if len(nets) != int(words[1]):
                     raise ReadError(f"{path}: {len(nets)} nets read, {words[1]} declared")
-    if design is None or dbu is None:
-        raise ReadError(f"{path}: no DESIGN or UNITS line")
+    if design is None or dbu is None or not ended:
+        raise ReadError(f"{path}: no DESIGN, UNITS or END DESIGN line")
     if "COMPONENTS" not in sections or (with_nets and "NETS" not in sections):
         raise ReadError(f"{path}: missing section {'NETS' if 'COMPONENTS' in sections else 'COMPONENTS'}")
     return Layout(design, dbu, components, nets)
