@@ -9,13 +9,238 @@ and the views it is delivered as. What the ports and registers do is
 specified in the Interface specification, and the design itself in the
 Design specification.
 
+Outline and pins
+----------------
+
+The block is a rectangle with the four partitions in a row along its north
+edge and a strip of logic and the two FIFO SRAMs below them, as the Design
+specification's section Floorplan describes. The matrix pins of each region
+lie on the north edge above the region's slice of its partition. The
+serializer, clock, core reset, test and scan pins lie on the south edge, the
+ring input, ring clock and ring reset on the west edge and the ring output
+on the east edge. Every pin is a rectangle at the die edge, on Metal4 on the
+north and south edges and on Metal3 on the west and east edges.
+
+.. include:: generated/pin_map.rst
+
+Both tables are written by ``scripts/pin_map.py`` from the top's pin places
+and settings, and must be written again after any change of the floorplan::
+
+    python3 scripts/pin_map.py
+
+Port budgets
+------------
+
+Every budget is counted from the mean arrival of its clock at the block's
+own registers, not from the clock pin. In the constraints, each port delay
+names the register clock pin whose arrival is nearest that mean, so the
+block's clock insertion delay is part of the delivered constraints and views
+rather than of the budget. For an input, the maximum is the latest time
+after that arrival at which the input may change at the pin, and the
+minimum the earliest. For an output, the maximum is the time that the chip
+takes from the pin to its own register before the next such arrival, and
+the minimum is the hold time that the chip's register needs after it.
+
+=================================  ============  =====  ===  =========
+Ports                              Clock           Max  Min  Mode
+=================================  ============  =====  ===  =========
+``mx_valid``, ``mx_hit`` (in)      ``clk``         4.9  0.0  ``func``
+``mx_ready`` (out)                 ``clk``         4.9  0.0  ``func``
+``ser_ready`` (in)                 ``clk``         3.0  0.0  ``func``
+``ser_valid``, ``ser_data`` (out)  ``clk``         3.0  0.0  ``func``
+``ring_in``, ``ring_out``          ``ring_clk``   22.0  0.0  both
+scan ports of ``clk`` chains       ``clk``       1.875  0.0  ``func``
+scan ports of ``ring_clk`` chains  ``ring_clk``   12.5  0.0  ``func``
+scan ports of every chain          both           10.0  0.0  ``shift``
+=================================  ============  =====  ===  =========
+
+Figures are in ns. A scan port's budget is a quarter of its clock's period.
+The ``ring_clk`` chains are chains 15, 31, 47, 63 and 79, and all other
+chains run on ``clk``. The budgets hold for inputs driven by
+``sg13g2_buf_4`` and outputs that carry 10 fF, with a setup uncertainty of
+0.2 ns, a hold uncertainty of 0.05 ns and 5% on-chip variation on cells and
+nets. The chip must time its own side against the same figures, or time the
+block flat with the delivered netlist, extraction and constraints.
+
+``rst_n`` and ``ring_rst_n`` have no budget against a clock edge. Each must
+reach the block within one core period (7.5 ns in ``func``, 40 ns in
+``shift``) and has no hold requirement, because each is asserted
+asynchronously and released through a synchronizer inside the block.
+``scan_en`` and ``test_mode`` are constants in each mode and are not timed.
+
+Clocks
+------
+
+============  =========  ========  =========  =============================
+Clock         Pin edge   ``func``  ``shift``  Registers
+============  =========  ========  =========  =============================
+``clk``       south      7.5 ns    40 ns      core, BIST, 75 scan chains
+``ring_clk``  west       50 ns     40 ns      register ring, 5 scan chains
+============  =========  ========  =========  =============================
+
+The two clocks are asynchronous, and every crossing between them is made
+inside the block through two-flop synchronizers or data held stable by them.
+The chip may therefore run them from unrelated sources. Each clock has its
+own tree in every partition and in the top, and the clock gates are opened
+by ``scan_en`` or ``test_mode``.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the register ring, both active
+low. At power-up the chip brings the block up as follows:
+
+1. Start both clocks, with ``test_mode`` and ``scan_en`` low.
+2. Assert both resets together for at least four cycles of each clock, so
+   at least 200 ns at the functional ``ring_clk``.
+3. Release ``ring_rst_n``, and then ``rst_n``.
+4. Wait for the core to load its configuration from the ring, a few
+   ``ring_clk`` cycles after the core reset ends. The ports open then, and
+   ``mx_ready`` rises.
+
+The block then runs with the reset value of ``CONFIG``. Another
+configuration is written to every station by a broadcast write of
+``CONFIG`` and then of ``APPLY``, as the Interface specification's section
+Register ring describes. What each reset alone does, and the frame format of
+the ring, are also given there, in its sections Resets and Register ring.
+
+Scan chains
+-----------
+
+The block has 80 chains, all brought to the south edge and numbered as the
+Interface specification's section Ports of hcl_top states. Chains hold at
+most 500 flops by the layout's rule. In the partition's final layout the 15 ``clk``
+chains hold 408 flops or fewer and the ``ring_clk`` chain 257. The layout of
+each level lists its chains, with clock, length and end flops, in
+``scan_chains.txt`` beside its DEF.
+
+A chain is shifted as follows:
+
+1. Set ``test_mode`` high. The clock gates open and both resets come
+   straight from the pins, so both are held high while shifting.
+2. Set ``scan_en`` high and run ``clk`` and ``ring_clk`` at 40 ns.
+3. Apply each chain's next bit at ``scan_in`` and read ``scan_out``, once
+   for every rising edge, for as many edges as the longest chain holds.
+4. Lower ``scan_en`` for the capture edge, and raise it again to unload.
+
+Capture, with ``scan_en`` low and ``test_mode`` high, is not timed as a mode
+of its own in the constraints.
+
+Memory BIST
+-----------
+
+The memory BIST tests all eighteen SRAMs at once over the register ring, as
+the Interface specification's section BIST describes, with the registers of
+the west station given in its section Register ring. From the chip it runs
+as follows:
+
+1. Bring the block out of reset until its ports open.
+2. Write ``BIST_CTRL`` of station 0 with bit 0 set.
+3. Keep ``ser_ready`` high until the test ends. The block first drains its
+   rings and its output FIFO, and the test waits until the serializer has
+   taken the last word.
+4. Wait until every ``mx_ready`` rises again, which ends the test.
+5. Write ``SNAPSHOT`` of station 0, read it until its pending bit is clear,
+   and then read ``BIST_STATUS`` and ``BIST_PARTS``.
+
+The ports stay closed while the test runs. A passing block reads
+``BIST_STATUS`` as 0x0002 (done, no failure) and ``BIST_PARTS`` as 0.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``. Its upper grid runs straps of
+6.00 um on TopMetal2 at a pitch of 60 um across the whole outline, over
+straps of 4.00 um on TopMetal1 that repeat with the partitions. Supply
+enters through five taps per rail on TopMetal2, each a piece of a TopMetal2
+strap pinned at the die edge. The south taps lie on the southmost strap of
+each rail at a quarter, a half and three quarters of the die width, and are
+20 um long. The west and east taps lie on the middle strap of each rail and
+reach from the die edge to 20 um inside the strap's end.
+
+=====  ====================  ===============  ================
+Rail   Tap                   Centre (um)      Size (um)
+=====  ====================  ===============  ================
+VDD    south                 1411.92, 34.14   20.00 by 6.00
+VDD    south                 2823.84, 34.14   20.00 by 6.00
+VDD    south                 4235.76, 34.14   20.00 by 6.00
+VDD    west                  28.34, 934.14    56.68 by 6.00
+VDD    east                  5625.08, 934.14  45.20 by 6.00
+VSS    south                 1411.92, 4.14    20.00 by 6.00
+VSS    south                 2823.84, 4.14    20.00 by 6.00
+VSS    south                 4235.76, 4.14    20.00 by 6.00
+VSS    west                  18.22, 964.14    36.44 by 6.00
+VSS    east                  5615.08, 964.14  65.20 by 6.00
+=====  ====================  ===============  ================
+
+The centres are those of the sign-off configuration, for the floorplan that
+it was last run on. The final layout writes them again with each build, and
+the places of the west and east taps move with the height of the die. The
+drop budget that the chip's own grid shares is given in the Design
+specification's section Power.
+
+Keep-outs and layers
+--------------------
+
+The block takes every routing layer inside its outline, so no chip wire may
+cross it. The chip's wires end on the pins at the die edge, on each pin's
+own layer.
+
+==============  =================================================================
+Layers          Use inside the block
+==============  =================================================================
+Metal1          cell rails of the supply grid, cell pins
+Metal2 to 5     signals of both levels, and clock nets on Metal3 to Metal5
+Metal5          supply straps over the partitions and the SRAMs, 2.40 um
+TopMetal1       top signals, supply straps of the partitions and the top, 4.00 um
+TopMetal2       supply straps of the top, 6.00 um at 60 um, and the supply taps
+==============  =================================================================
+
+Inside the block, the SRAMs keep a halo of 10 um at their sides and 5 um
+above and below, the partitions one of 5 um above and below, and the
+channels between partitions hold no rows. The core lies 4.80 um inside the
+die at the west and east edges and 3.78 um at the north and south edges.
+The block asks for no keep-out outside its outline.
+
+Hand-off views
+--------------
+
+The delivery set is packed into ``build/handoff`` by ``make handoff`` from
+the databases that the last full build left, and the target builds nothing
+itself. The full build and the sign-off runs that it packs are made by
+``make signoff`` first, which takes several hours from the RTL::
+
+    make signoff
+    make handoff
+    cd build/handoff && sha256sum -c MANIFEST.txt
+
+==============================  ====================================================
+File                            Contents
+==============================  ====================================================
+``hcl_top.gds``                 merged GDS of the top, with the partitions and fill
+``hcl_part.gds``                GDS of the partition, with its own fill
+``hcl_part.lef``                abstract of the partition
+``hcl_part_<corner>.lib``       timing views of the partition (slow, typ, fast)
+``<level>.v``                   final netlist
+``<level>_supply.v``            final netlist with supply pins
+``<level>_<corner>.spef``       sign-off extraction at each of its three corners
+``<level>_<mode>.sdc``          constraints of ``func`` and ``shift`` as read
+``MANIFEST.txt``                commit, notes and the sha256 of every file
+==============================  ====================================================
+
+A missing input fails ``make handoff`` and is named on a line of its own.
+The manifest's header notes a checkout that differs from its commit and any
+stage built from older sources. The set holds no abstract or timing view of
+``hcl_top`` itself. The chip reads the top from its GDS and final netlist
+and times it flat with the extraction and constraints above.
+
 Spare cells
 -----------
 
-Both levels hold spare groups on a grid. Each group has two scan flops, two
-NAND2, two NOR2, two inverters and one MUX2, and every input of these cells
-except the flops' clock is held low by a tie cell of its own, as the Design
-specification's section Power states. A metal-only change takes a spare cell
+Both levels hold spare groups on a grid, with the cells and spacing that the
+Design specification's section Power gives. Every input of a spare cell
+except a flop's clock is held low by a tie cell of its own. A metal-only
+change takes a spare cell
 into use by cutting the net between it and its tie cell, and then wiring its
 pins.
 
@@ -52,3 +277,8 @@ script printed it from ``build/hcl_part/6_final.def``:
     hcl_part: every spare input but the flops' clock is on a tie net
 
 The top's summary is to be added from its final layout.
+
+Not signed off
+--------------
+
+To be completed from the release run.
