@@ -151,7 +151,8 @@ def main():
         rows.append((f"{master} (macro)", macro_counts[master], 0, macro_area[master]))
 
     header = ("Unit", "Cells", "Flops", "Area (um2)")
-    text = [(name, f"{cells_:,}", f"{flops_:,}", f"{area_:,.0f}") for name, cells_, flops_, area_ in rows]
+    text = [(name, f"{cell_count:,}", f"{flop_count:,}", f"{cell_area:,.0f}")
+            for name, cell_count, flop_count, cell_area in rows]
     widths = [max(len(row[column]) for row in [header] + text) for column in range(4)]
     rule = "  ".join("=" * width for width in widths)
 
