@@ -17,3 +17,37 @@ netlist_sim = mkdir -p $(CHECKS) && \
 	if [ $$status -ne 0 ] || ! grep -q ': passed$$' $(CHECKS)/$(1).log; then \
 		grep -E '^(FAIL|ERROR|FATAL)' $(CHECKS)/$(1).log || tail -3 $(CHECKS)/$(1).log; \
 		echo "$(1): FAIL (exit $$status)"; exit 1; fi; }
+
+# RTL runs of the testbench with its probes inside the design
+# RTL_DIR and MODEL_PKG can name patched copies, so that a check can be seen to fail on a bad design or model
+RTL_DIR ?= rtl
+MODEL_PKG ?= tb/hcl_model_pkg.sv
+SIM_OUT ?= $(BUILD)/sim
+BENCH_PLUSARGS ?= +test=directed
+BENCH_FILES = -DHCL_PROBES -DFUNCTIONAL $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(patsubst rtl/%,$(RTL_DIR)/%,$(TOP_RTL)) $(MODEL_PKG) tb/hcl_tb.sv
+
+# $(call rtl_sim,RUN,BENCH,FILES,PLUSARGS)
+# the bench reports mismatches without $error, so a run passes only on BENCH PASS as its last verdict
+rtl_sim = mkdir -p $(SIM_OUT) && \
+	for file in $(filter-out -D%,$(3)); do test -r $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done && \
+	printf '%s\n' $(3) > $(SIM_OUT)/$(1).f && \
+	{ timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $(SIM_OUT)/$(1).f --top $(2) --seed $(SIM_SEED) \
+		--threads $(THREADS) $(4) > $(SIM_OUT)/$(1).log 2>&1; \
+	status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_OUT)/$(1).log | tail -1); \
+	grep -E '^(mismatch|  )' $(SIM_OUT)/$(1).log | head -30; \
+	if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
+		echo "$${verdict:-no verdict}"; echo "$(1): FAIL (exit $$status)"; exit 1; fi; \
+	echo "$(1): passed"; }
+
+.PHONY: check-probes bench-rtl
+
+# the runs that reach the probes: stuck SRAM cells and preloaded upset counters
+check-probes:
+	@$(call rtl_sim,probes_bist,hcl_tb,$(BENCH_FILES),+test=bist +seed=5)
+	@$(call rtl_sim,probes_config,hcl_tb,$(BENCH_FILES),+test=config +seed=4)
+
+bench-rtl:
+	@$(call rtl_sim,bench,hcl_tb,$(BENCH_FILES),$(BENCH_PLUSARGS))
