@@ -544,6 +544,48 @@ module hcl_tb;
     ser_ready <= !ser_hold_low && (ser_duty >= 100 || chance(ser_duty));
   end
 
+  // probes inside the design
+  // The sign-off's benches may not reach inside the design, because its mutant and netlist runs flatten it, so
+  // these are built only with HCL_PROBES, in the simulator's own RTL runs.
+  localparam int FAULT_ADDRESS = 'h5a;
+  localparam int FAULT_BIT = 13;
+  bit faults_on = 0;
+
+`ifdef HCL_PROBES
+  localparam bit PROBES = 1;
+
+  // stuck-at-one cells in ring SRAM p of each partition p and in output FIFO SRAM 1
+`define HCL_STUCK_CELL(SRAM) SRAM.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[FAULT_ADDRESS][FAULT_BIT] = 1'b1
+  always @(negedge clk)
+    if (faults_on) begin
+      `HCL_STUCK_CELL(dut.u_part0.g_region[0].u_region.u_ring.u_sram);
+      `HCL_STUCK_CELL(dut.u_part1.g_region[1].u_region.u_ring.u_sram);
+      `HCL_STUCK_CELL(dut.u_part2.g_region[2].u_region.u_ring.u_sram);
+      `HCL_STUCK_CELL(dut.u_part3.g_region[3].u_region.u_ring.u_sram);
+      `HCL_STUCK_CELL(dut.u_output_fifo.g_sram[1].u_sram);
+    end
+`else
+  localparam bit PROBES = 0;
+`endif
+
+  // every station with CONFIG starts from value, held over one ring_clk edge
+  task automatic preload_seu_counts(bit [15:0] value);
+`ifdef HCL_PROBES
+    @(negedge ring_clk);
+    force dut.u_west_registers.seu_count = value;
+    force dut.u_part0.u_registers.seu_count = value;
+    force dut.u_part1.u_registers.seu_count = value;
+    force dut.u_part2.u_registers.seu_count = value;
+    force dut.u_part3.u_registers.seu_count = value;
+    @(negedge ring_clk);
+    release dut.u_west_registers.seu_count;
+    release dut.u_part0.u_registers.seu_count;
+    release dut.u_part1.u_registers.seu_count;
+    release dut.u_part2.u_registers.seu_count;
+    release dut.u_part3.u_registers.seu_count;
+`endif
+  endtask
+
   // register ring
   bit ring_busy = 0;
   int ring_edges = 0;
@@ -645,6 +687,24 @@ module hcl_tb;
     join
     @(negedge ring_clk);
     @(negedge ring_clk);
+    ring_busy = 0;
+  endtask
+
+  // broadcast writes to one CONFIG copy, each scrubbed in the next cycle, with no reply taken
+  task automatic corrupting_writes(int count);
+    bit [28:0] frame;
+    frame = {1'b1, 4'(BROADCAST), 1'b1, 6'(REG_CONFIG), config_value(1, 5), 1'b0};
+    @(negedge ring_clk);
+    ring_busy = 1;
+    repeat (count) begin
+      for (int index = 28; index >= 0; index--) begin
+        ring_in = frame[index];
+        @(negedge ring_clk);
+      end
+      ring_in = 1'b0;
+      @(negedge ring_clk);
+    end
+    repeat (8) @(negedge ring_clk);
     ring_busy = 0;
   endtask
 
@@ -1278,6 +1338,20 @@ module hcl_tb;
     for (int station = 0; station <= 4; station++)
       ring_expect(station, REG_SEU_COUNT, 16'(SEU_WRITES), "SEU_COUNT after a run of corrupting writes");
 
+    // SEU_COUNT counts through 0xf000 and stops at 0xffff, from preloaded counts
+    if (PROBES) begin
+      ring_write(BROADCAST, REG_TMR_MASK, 16'h0001);
+      preload_seu_counts(16'hefff - 16'(SEU_WRITES / 2));
+      corrupting_writes(SEU_WRITES);
+      for (int station = 0; station <= 4; station++)
+        ring_expect(station, REG_SEU_COUNT, 16'hefff + 16'(SEU_WRITES / 2), "SEU_COUNT counted past 0xefff");
+      preload_seu_counts(16'hffff - 16'(SEU_WRITES / 2));
+      corrupting_writes(SEU_WRITES);
+      for (int station = 0; station <= 4; station++)
+        ring_expect(station, REG_SEU_COUNT, 16'hffff, "SEU_COUNT saturated");
+      ring_write(BROADCAST, REG_TMR_MASK, 16'h0007);
+    end
+
     // status counters over the snapshot
     apply_config(3, 300);
     label_burst(6, 18, 40);
@@ -1389,7 +1463,8 @@ module hcl_tb;
     stop_traffic();
     settle();
 
-    // a BIST waits until the serializer has taken the last word
+    // A BIST waits until the serializer has taken the last word. With the probes built it then finds a stuck cell
+    // in ring SRAM p of each partition p and in output FIFO SRAM 1, which stick only once the last hit has left.
     generator = GEN_CLUSTERED;
     cycles(300);
     stop_traffic();
@@ -1406,7 +1481,10 @@ module hcl_tb;
     while (mx_ready == '0 && waited < 40000) begin
       @(negedge clk);
       waited++;
+      if (PROBES && outstanding() == 0)
+        faults_on = 1;
     end
+    faults_on = 0;
     if (cycle - closed_at < MARCH_CYCLES)
       fail($sformatf("ports opened %0d cycles after the serializer resumed, too soon for March C-",
                      cycle - closed_at));
@@ -1414,9 +1492,16 @@ module hcl_tb;
       fail($sformatf("%0d records from before the second BIST had not left when the ports opened", outstanding()));
     model.clear_all();
     snapshot();
-    ring_expect(STATION_WEST, REG_BIST_STATUS, 16'h0002, "BIST_STATUS after the second BIST");
+    if (PROBES) begin
+      ring_expect(STATION_WEST, REG_BIST_STATUS, 16'h0016, "BIST_STATUS after a BIST with stuck cells");
+      ring_expect(STATION_WEST, REG_BIST_PARTS, 16'h8421, "BIST_PARTS after a BIST with stuck cells");
+      for (int station = 1; station <= 4; station++)
+        ring_expect(station, REG_BIST_FAIL, 16'(1) << (station - 1), "BIST_FAIL after a BIST with stuck cells");
+    end else begin
+      ring_expect(STATION_WEST, REG_BIST_STATUS, 16'h0002, "BIST_STATUS after the second BIST");
+    end
 
-    // a core reset stops a running BIST
+    // the next start clears the failure bits, and a core reset stops the BIST
     bist_events++;
     ring_write(STATION_WEST, REG_BIST_CTRL, 16'h0001);
     waited = 0;
@@ -1424,7 +1509,10 @@ module hcl_tb;
       @(negedge clk);
       waited++;
     end
-    cycles(300);
+    ring_write(STATION_WEST, REG_SNAPSHOT, 16'h0001);
+    ring_expect(STATION_WEST, REG_SNAPSHOT, 16'h0000, "SNAPSHOT pending");
+    ring_expect(STATION_WEST, REG_BIST_STATUS, 16'h0001, "BIST_STATUS while a BIST runs after stuck cells");
+    ring_expect(STATION_WEST, REG_BIST_PARTS, 16'h0000, "BIST_PARTS while a BIST runs after stuck cells");
     core_reset(10);
     snapshot();
     ring_read(STATION_WEST, REG_BIST_STATUS, data);
