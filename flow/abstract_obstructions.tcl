@@ -54,49 +54,49 @@ proc cut_window {rect window} {
 
 # the partition routes no signal above Metal5, so its upper straps are its supply pins and nothing else; their
 # merged obstruction would stop the top's vias onto them, so it is taken out of the abstract.
-# The merged obstruction also runs up to the pins on their own layer, where it is the pin's own wire, and the
-# top's router then marks its wire onto the pin as too close: within the metal spacing of a pin no other net
-# can lie, so the obstruction is cut back there.
+# Below, each routing layer is obstructed over the whole outline: the abstract's own shapes leave free tracks
+# between the partition's wires, where the top's router would run its wires beside metal fill that the
+# abstract does not show. Within the metal spacing of a pin no other net of the partition can lie, so the
+# obstruction is cut back there, for the top's wire onto the pin.
+set outline {}
+foreach line $lines {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+        set outline [list 0 0 $width $height]
+    }
+}
+if {$outline eq ""} {
+    error "abstract: no SIZE in $results/$level.lef"
+}
 set kept {}
 set in_obstruction 0
-set layer ""
 foreach line $lines {
     set words [string trim $line]
-    switch -- [lindex $words 0] {
-        OBS {
-            set in_obstruction 1
-            set layer ""
-            lappend kept $line
-            continue
+    if {[lindex $words 0] eq "OBS"} {
+        set in_obstruction 1
+        lappend kept $line
+        foreach layer $obstruction_layers {
+            lappend kept "    LAYER $layer ;"
+            set pieces [list $outline]
+            if {[dict exists $pin_windows $layer]} {
+                foreach window [dict get $pin_windows $layer] {
+                    set next {}
+                    foreach piece $pieces {
+                        lappend next {*}[cut_window $piece $window]
+                    }
+                    set pieces $next
+                }
+            }
+            foreach piece $pieces {
+                lappend kept [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$piece]
+            }
         }
-        END {
-            set in_obstruction 0
-        }
-        LAYER {
-            set layer [lindex $words 1]
-        }
+        continue
+    }
+    if {$in_obstruction && [lindex $words 0] eq "END"} {
+        set in_obstruction 0
     }
     if {!$in_obstruction} {
         lappend kept $line
-        continue
-    }
-    if {$layer eq $pin_strap_layer} {
-        continue
-    }
-    if {[lindex $words 0] ne "RECT" || ![dict exists $pin_windows $layer]} {
-        lappend kept $line
-        continue
-    }
-    set pieces [list [lrange $words 1 4]]
-    foreach window [dict get $pin_windows $layer] {
-        set next {}
-        foreach piece $pieces {
-            lappend next {*}[cut_window $piece $window]
-        }
-        set pieces $next
-    }
-    foreach piece $pieces {
-        lappend kept [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$piece]
     }
 }
 set file [open $results/$level.lef w]

@@ -36,6 +36,7 @@ set pin_strap_pitch 40.00
 
 # views
 set pin_spacing 0.21
+set obstruction_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # scan
 set scan_chains {
