@@ -55,11 +55,18 @@ handoff_layout = LEVEL=$(1) RESULTS=$(BUILD)/$(1) PART_RESULTS=$(PART) $(4) \
 	$(LAYOUT) -threads $(THREADS) -exit flow/$(2).tcl > $(RELEASE_LOGS)/$(3).log 2>&1 \
 	|| { tail -20 $(RELEASE_LOGS)/$(3).log; echo "handoff: FAIL, flow/$(2).tcl on $(1)"; exit 1; }
 
-# never starts a build: it packs what the last runs left, and fails on any missing piece
+# never starts a build: it packs what the last runs left, and fails on any missing piece and on an extraction
+# that a sign-off run made before the level's layout was last written
 handoff:
 	@missing=0; \
 	for file in $(HANDOFF_INPUTS); do \
 		test -r $$file || { echo "handoff: FAIL, $$file is missing"; missing=1; }; \
+	done; \
+	for level in $(HANDOFF_LEVELS); do \
+		for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
+			test ! -e $$spef || test $$spef -nt $(BUILD)/$$level/6_final.def || \
+				{ echo "handoff: FAIL, $$spef is older than $(BUILD)/$$level/6_final.def"; missing=1; }; \
+		done; \
 	done; \
 	exit $$missing
 	rm -rf $(HANDOFF)
