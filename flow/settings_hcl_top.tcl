@@ -1,16 +1,26 @@
 # floorplan
 set utilization 0.52
+set die_size {5647.68 1636.74}
 set core_margin {4.80 3.78}
 set part_master hcl_part
 set part_channel 29.76
 set part_halo 5.0
-# the band under each fifo sram is 80 um, over the 40 um least, and the gap 900 um: with 40 um and 300 um the
-# global route overflowed under the east sram, where 940 nets met 341 tracks
-set fifo_band 80.0
-set fifo_gap 900.0
+# the band under each fifo sram carries its 375 pins' nets; at the goal's strip of 47 rows it is 25 um, and
+# 472 nets met 302 tracks there
+set fifo_band 60.0
 # rows above the partitions hold the buffers of the matrix pins; the band leaves five rows over the partitions'
 # halo, since cutting the rows drops a band under the least row width
 set north_band 26.46
+
+# macro places: kind, index, lower left corner and orientation
+set macro_places {
+    {part 0 4.80 219.24 R0}
+    {part 1 1421.76 219.24 R0}
+    {part 2 2838.72 219.24 R0}
+    {part 3 4255.68 219.24 R0}
+    {sram 0 1670.88 71.82 R0}
+    {sram 1 3274.08 71.82 R0}
+}
 set macro_halo {10.0 5.0}
 set min_row_width 14.0
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -68,8 +78,13 @@ set input_hold_margins {}
 set output_hold_margins {}
 
 # routing
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# the strip's horizontal tracks bind at the top, so its layers keep more of their capacity than the partition's
+set layer_adjustments {Metal2 0.5 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set block_antennas 1
+# the lanes and the bist bus cross the strip, and detailed routing's detours cost them up to 0.25 ns over the
+# global route, so the top is repaired again on its extracted wires
+set routed_repair_rounds 3
+set routed_setup_margin 0.05
 set antenna_margin 30
 set decap_share 0.06
 set decap_floor 0.05

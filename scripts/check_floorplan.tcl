@@ -162,13 +162,17 @@ if {$level eq "hcl_part"} {
     }
 } else {
     foreach place $macro_places {
-        lassign $place name x y orientation
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            lappend outline_misses "no macro $name"
-            continue
+        lassign $place kind index x y orientation
+        if {$kind eq "part"} {
+            set pattern "^u_part${index}\$"
+        } else {
+            set pattern [format {g_sram\\?\[%d\\?\]} $index]
         }
-        lappend fixed_places $inst $x $y $orientation
+        foreach inst $macros {
+            if {[regexp $pattern [$inst getName]]} {
+                lappend fixed_places $inst $x $y $orientation
+            }
+        }
     }
 }
 if {[llength $fixed_places] != 4 * [llength $macros]} {
