@@ -1,0 +1,52 @@
+Testbench probes
+================
+
+The testbench checks the design at its ports. In the sign-off's runs it may
+not reach inside the design, because the mutant and netlist runs flatten it,
+so probes that do (stuck SRAM cells, preloaded counters and the border merge
+latency) are built only with ``HCL_PROBES``, in the simulator's own RTL runs
+``make bench-rtl`` and ``make check-probes``. This record shows checks of the
+testbench and of the reference model failing once on a bad copy of the
+design or the model, and gives the mutant figures with the new tests. Every
+bad copy was made outside the repository, from the RTL of commit 158374b,
+and each run passes on the unchanged copy.
+
+Ring output during a ring reset
+-------------------------------
+
+``ring_out`` must be low while the ring reset is asserted (Interface
+specification, Resets). The testbench checks it at every falling edge of
+``ring_clk`` during a ring reset, right after a reset asserted in mid-frame,
+and after every rising edge while that reset is held. None of these checks
+had failed before. In the bad copy the output flop of every ring station is
+left off the ring reset, so the stations keep shifting the frame in flight
+while their frame logic is held:
+
+::
+
+    --- rtl/hcl_ring_station.sv
+    +++ rtl_ring_out/hcl_ring_station.sv
+    @@ -105,12 +105,8 @@
+    -  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    -    if (!ring_rst_n) begin
+    -      ring_out <= 1'b0;
+    -    end else begin
+    -      ring_out <= out_bit;
+    -    end
+    +  always_ff @(posedge ring_clk) begin
+    +    ring_out <= out_bit;
+       end
+
+::
+
+    make bench-rtl RTL_DIR=rtl_ring_out BENCH_PLUSARGS="+test=resets +seed=3"
+
+    mismatch at 101563.1 ns: first frame after the ring reset returned ack 0 data 0000
+    mismatch at 288941.1 ns: ring_out high right after the ring reset was asserted
+    mismatch at 288963.1 ns: ring_out high during the ring reset
+    mismatch at 288989.1 ns: ring_out high after a ring_clk edge during the ring reset
+    BENCH FAIL resets: 13 mismatches
+
+All three checks fired. The first mismatch is the same fault seen from the
+host: a station whose frame logic was still held passed the first frame after
+the reset on without taking it.
