@@ -18,7 +18,7 @@ netlist_sim = mkdir -p $(CHECKS) && \
 		grep -E '^(FAIL|ERROR|FATAL)' $(CHECKS)/$(1).log || tail -3 $(CHECKS)/$(1).log; \
 		echo "$(1): FAIL (exit $$status)"; exit 1; fi; }
 
-# RTL runs of the testbench with its probes inside the design
+# RTL runs: the reference model's self-check and the testbench with its probes inside the design
 # RTL_DIR and MODEL_PKG can name patched copies, so that a check can be seen to fail on a bad design or model
 RTL_DIR ?= rtl
 MODEL_PKG ?= tb/hcl_model_pkg.sv
@@ -30,19 +30,22 @@ BENCH_FILES = -DHCL_PROBES -DFUNCTIONAL $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp
 	$(patsubst rtl/%,$(RTL_DIR)/%,$(TOP_RTL)) $(MODEL_PKG) tb/hcl_tb.sv
 
 # $(call rtl_sim,RUN,BENCH,FILES,PLUSARGS)
-# the bench reports mismatches without $error, so a run passes only on BENCH PASS as its last verdict
+# the benches report mismatches without $error, so a run passes only on BENCH PASS as its last verdict
 rtl_sim = mkdir -p $(SIM_OUT) && \
 	for file in $(filter-out -D%,$(3)); do test -r $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done && \
 	printf '%s\n' $(3) > $(SIM_OUT)/$(1).f && \
 	{ timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $(SIM_OUT)/$(1).f --top $(2) --seed $(SIM_SEED) \
 		--threads $(THREADS) $(4) > $(SIM_OUT)/$(1).log 2>&1; \
 	status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_OUT)/$(1).log | tail -1); \
-	grep -E '^(mismatch|  )' $(SIM_OUT)/$(1).log | head -30; \
+	grep -E '^(model check|mismatch|  )' $(SIM_OUT)/$(1).log | head -30; \
 	if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
 		echo "$${verdict:-no verdict}"; echo "$(1): FAIL (exit $$status)"; exit 1; fi; \
 	echo "$(1): passed"; }
 
-.PHONY: check-probes bench-rtl
+.PHONY: check-model check-probes bench-rtl
+
+check-model:
+	@$(call rtl_sim,model,hcl_model_tb,$(MODEL_PKG) tb/hcl_model_tb.sv)
 
 # the runs that reach the probes: stuck SRAM cells and preloaded upset counters
 check-probes:
