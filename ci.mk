@@ -6,12 +6,13 @@ CI_BENCH_CORES_part := 4
 CI_BENCH_CORES_top := 7
 CI_SIGNOFF := $(BUILD)/signoff
 CI_LOGS := $(CI_SIGNOFF)/ci_steps
-CI_STEPS := ci-bench ci-flow equivalence-part $(addprefix ci-early-,$(CI_LEVELS)) check-probes
+CI_STEPS := ci-bench ci-flow equivalence-part $(addprefix ci-early-,$(CI_LEVELS)) check-model check-probes
 
 # lanes
 # a step listed here as STEP:EARLIER runs after EARLIER in its lane, because it reads what EARLIER builds or
 # to hold the lane to four cores; every other step of CI_STEPS starts a lane, and the lanes run side by side
-CI_AFTER := equivalence-part:ci-flow ci-early-part:equivalence-part ci-early-top:ci-early-part check-probes:ci-early-top
+CI_AFTER := equivalence-part:ci-flow ci-early-part:equivalence-part ci-early-top:ci-early-part check-model:ci-early-top \
+	check-probes:check-model
 ci_earlier = $(word 2,$(subst :, ,$(filter $(1):%,$(CI_AFTER))))
 ci_lane = $(1) $(foreach step,$(CI_STEPS),$(if $(filter $(1),$(call ci_earlier,$(step))),$(call ci_lane,$(step))))
 CI_LANES = $(foreach step,$(CI_STEPS),$(if $(filter $(CI_STEPS),$(call ci_earlier,$(step))),,"$(strip $(call ci_lane,$(step)))"))

@@ -8,8 +8,8 @@ latency) are built only with ``HCL_PROBES``, in the simulator's own RTL runs
 ``make bench-rtl`` and ``make check-probes``. This record shows checks of the
 testbench and of the reference model failing once on a bad copy of the
 design or the model, and gives the mutant figures with the new tests. Every
-bad copy was made outside the repository, from the RTL of commit 158374b,
-and each run passes on the unchanged copy.
+bad copy was made outside the repository (below as ``$COPIES``), from the
+RTL of commit 158374b, and each run passes on the unchanged sources.
 
 Ring output during a ring reset
 -------------------------------
@@ -39,7 +39,7 @@ while their frame logic is held:
 
 ::
 
-    make bench-rtl RTL_DIR=rtl_ring_out BENCH_PLUSARGS="+test=resets +seed=3"
+    make bench-rtl RTL_DIR=$COPIES/rtl_ring_out BENCH_PLUSARGS="+test=resets +seed=3"
 
     mismatch at 101563.1 ns: first frame after the ring reset returned ack 0 data 0000
     mismatch at 288941.1 ns: ring_out high right after the ring reset was asserted
@@ -50,3 +50,34 @@ while their frame logic is held:
 All three checks fired. The first mismatch is the same fault seen from the
 host: a station whose frame logic was still held passed the first frame after
 the reset on without taking it.
+
+Reference model self-check
+--------------------------
+
+``tb/hcl_model_tb.sv`` checks the reference model alone against hand-worked
+cases. ``make check-model`` runs it and fails unless its last verdict is
+``BENCH PASS``, and CI runs it in the layout lane. The bad copy lets an own
+window entry match when it is exactly ``W`` crossings old:
+
+::
+
+    --- tb/hcl_model_pkg.sv
+    +++ model_bad/hcl_model_pkg.sv
+    @@ -223,7 +223,7 @@
+    -            if (!entry_valid[region][slot] || age_of(ts, hit_ts(entry_hit[region][slot])) >= window_crossings)
+    +            if (!entry_valid[region][slot] || age_of(ts, hit_ts(entry_hit[region][slot])) > window_crossings)
+
+The self-check as it stood passed this copy, because none of its cases has a
+touching entry exactly ``W`` back. It now has the case that the testbench's
+directed test runs on the design (a label reused after ``W`` crossings, no
+match ``W`` back, a match ``W - 1`` back), and the copy fails:
+
+::
+
+    make check-model MODEL_PKG=$COPIES/model_bad/hcl_model_pkg.sv
+
+    model check age W: region 13 label 0, expected 1
+    model check age W - 1: region 13 label 0, expected 1
+    BENCH FAIL model checks: 2 errors
+    model: FAIL (exit 0)
+    make: *** [tools/sim.mk:48: check-model] Error 1

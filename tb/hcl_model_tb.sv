@@ -69,6 +69,14 @@ module hcl_model_tb;
       errors++;
     end
 
+    // an entry W crossings back no longer matches, one W - 1 back does, and a label is free again after W
+    model.reset();
+    model.window_crossings = 4;
+    single("age first", 13, make_hit(3, pixel_addr(40, 0), 0, 30), 0);
+    single("age reuse", 13, make_hit(9, pixel_addr(80, 0), 0, 34), 0);
+    single("age W", 13, make_hit(3, pixel_addr(41, 0), 0, 34), 1);
+    single("age W - 1", 13, make_hit(3, pixel_addr(42, 0), 0, 37), 1);
+
     // W = 1, region 1 moves on before region 0 arrives
     model.reset();
     model.window_crossings = 1;
