@@ -47,8 +47,9 @@ rtl_sim = mkdir -p $(SIM_OUT) && \
 check-model:
 	@$(call rtl_sim,model,hcl_model_tb,$(MODEL_PKG) tb/hcl_model_tb.sv)
 
-# the runs that reach the probes: stuck SRAM cells and preloaded upset counters
+# the runs that reach the probes: border merge latency, stuck SRAM cells and preloaded upset counters
 check-probes:
+	@$(call rtl_sim,probes_directed,hcl_tb,$(BENCH_FILES),+test=directed)
 	@$(call rtl_sim,probes_bist,hcl_tb,$(BENCH_FILES),+test=bist +seed=5)
 	@$(call rtl_sim,probes_config,hcl_tb,$(BENCH_FILES),+test=config +seed=4)
 
