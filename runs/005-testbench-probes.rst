@@ -81,3 +81,65 @@ match ``W`` back, a match ``W - 1`` back), and the copy fails:
     BENCH FAIL model checks: 2 errors
     model: FAIL (exit 0)
     make: *** [tools/sim.mk:48: check-model] Error 1
+
+Border merge latency
+--------------------
+
+A border merge record must reach the event builder's merge input six cycles
+after the handshake of the hit that caused it (Interface specification,
+Pipeline and latency; stage 6 of the data flow in the design specification).
+Until now only an assertion inside the border compare checked it, and only
+up to the compare's own output. The testbench now takes the event builder's
+``queue_push`` at every falling clock edge and requires each write into a
+border queue to come exactly six edges after the handshake of a hit whose
+model result holds a merge to that queue, so an early, late, missing or
+extra record fails. It runs in the probe builds only.
+
+The bad copy registers the compare's outputs once more in the top, so every
+border record reaches its queue one cycle late while it leaves the compare
+on time:
+
+::
+
+    --- rtl/hcl_top.sv
+    +++ rtl_border_latency/hcl_top.sv
+    @@ -280,6 +280,21 @@
+    +  logic [5:0]       compare_push;
+    +  logic [5:0][42:0] compare_record;
+    +
+    +  always_ff @(posedge clk or negedge core_rst_n) begin
+    +    if (!core_rst_n) begin
+    +      queue_push <= '0;
+    +    end else begin
+    +      queue_push <= compare_push;
+    +    end
+    +  end
+    +
+    +  always_ff @(posedge clk) begin
+    +    queue_record <= compare_record;
+    +  end
+    +
+    @@ -297,11 +312,11 @@
+    -      .west_record_valid(queue_push[2*border]),
+    -      .west_record      (queue_record[2*border]),
+    +      .west_record_valid(compare_push[2*border]),
+    +      .west_record      (compare_record[2*border]),
+    ...
+    -      .east_record_valid(queue_push[2*border+1]),
+    -      .east_record      (queue_record[2*border+1]),
+    +      .east_record_valid(compare_push[2*border+1]),
+    +      .east_record      (compare_record[2*border+1]),
+
+::
+
+    make bench-rtl RTL_DIR=$COPIES/rtl_border_latency BENCH_PLUSARGS=+test=directed
+
+    mismatch at 6315.0 ns: border merge reached the event builder in queue 3 7 cycles after its handshake
+    mismatch at 13050.0 ns: border merge reached the event builder in queue 1 7 cycles after its handshake
+    BENCH FAIL directed: 30 mismatches
+
+All 30 border merges of the directed test were late, and nothing else
+failed: the records still left the chip in order and with the right
+contents, and the design's assertion did not fire. On the unchanged design
+the probe runs time 30 border merges in the directed test, 340 in the BIST
+test and 152 in the configuration test, all at six cycles.

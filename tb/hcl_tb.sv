@@ -151,6 +151,12 @@ module hcl_tb;
   int expected_merges = 0;
   int next_id = 0;
 
+  // border merges, by queue (2b is the west side of border b), as the handshake edges of their hits
+  localparam int BORDER_QUEUES = 6;
+  localparam int BORDER_LATENCY = 6;
+  longint border_due[BORDER_QUEUES][$];
+  int border_checked = 0;
+
   // bookkeeping
   longint cycle = 0;
   longint last_accept_cycle[REGIONS];
@@ -316,6 +322,8 @@ module hcl_tb;
     merge_owners.delete();
     merges_left.delete();
     expected_merges = 0;
+    for (int queue = 0; queue < BORDER_QUEUES; queue++)
+      border_due[queue].delete();
   endfunction
 
   function automatic int outstanding();
@@ -324,6 +332,42 @@ module hcl_tb;
     for (int region = 0; region < REGIONS; region++)
       total += expected[region].size();
     return total;
+  endfunction
+
+  // merges from region 4b + 3 to 4b + 4 go through queue 2b, and back through queue 2b + 1
+  function automatic int border_queue(bit [63:0] merge);
+    int region;
+    int target;
+    region = int'(merge[31:28]);
+    target = int'(merge[27:24]);
+    if (region % 4 == 3 && target == region + 1)
+      return 2 * (region / 4);
+    if (region % 4 == 0 && target == region - 1)
+      return 2 * (region / 4) - 1;
+    return -1;
+  endfunction
+
+  // push holds the queue writes of the coming edge, which must come exactly BORDER_LATENCY edges after the handshake
+  // of the hit that caused each record
+  function automatic void check_border_writes(bit [BORDER_QUEUES-1:0] push);
+    for (int queue = 0; queue < BORDER_QUEUES; queue++) begin
+      int latency;
+      if (push[queue]) begin
+        if (border_due[queue].size() == 0) begin
+          fail($sformatf("border merge written into queue %0d with no hit to cause it", queue));
+          continue;
+        end
+        latency = int'(cycle + 1 - border_due[queue].pop_front());
+        border_checked++;
+        if (latency != BORDER_LATENCY)
+          fail($sformatf("border merge reached the event builder in queue %0d %0d cycles after its handshake",
+                         queue, latency));
+      end else if (border_due[queue].size() != 0 && cycle + 1 - border_due[queue][0] > 16) begin
+        fail($sformatf("border merge of the hit accepted on edge %0d not written into queue %0d within 16 cycles",
+                       border_due[queue][0], queue));
+        void'(border_due[queue].pop_front());
+      end
+    end
   endfunction
 
   function automatic string record_text(bit [31:0] record);
@@ -458,8 +502,12 @@ module hcl_tb;
       if (model.result_merges[region].size() != 0)
         merges_left[entry.id] = model.result_merges[region].size();
       for (int index = 0; index < model.result_merges[region].size(); index++) begin
+        int queue;
         merge_owners[model.result_merges[region][index]].push_back(entry.id);
         expected_merges++;
+        queue = border_queue(model.result_merges[region][index]);
+        if (queue >= 0)
+          border_due[queue].push_back(cycle);
       end
     end
   endfunction
@@ -553,6 +601,11 @@ module hcl_tb;
 
 `ifdef HCL_PROBES
   localparam bit PROBES = 1;
+
+  // the event builder's merge input, before the edge that writes the records
+  always @(negedge clk)
+    if (rst_n && powered)
+      check_border_writes(dut.u_event_builder.queue_push);
 
   // stuck-at-one cells in ring SRAM p of each partition p and in output FIFO SRAM 1
 `define HCL_STUCK_CELL(SRAM) SRAM.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[FAULT_ADDRESS][FAULT_BIT] = 1'b1
@@ -949,6 +1002,13 @@ module hcl_tb;
   function automatic void final_checks();
     if (outstanding() != 0)
       fail($sformatf("%0d records never left", outstanding()));
+    if (PROBES) begin
+      for (int queue = 0; queue < BORDER_QUEUES; queue++)
+        if (border_due[queue].size() != 0)
+          fail($sformatf("%0d border merges never written into queue %0d", border_due[queue].size(), queue));
+      $display("%0d border merges reached the event builder %0d cycles after their handshakes", border_checked,
+               BORDER_LATENCY);
+    end
     $display("%0d hits accepted (%0d malformed), %0d hit records, %0d merge records, %0d fills", accepted_total,
              malformed_total, hit_records_total, merge_records_total, fill_records_total);
     $display("model: %0d allocations, %0d merges suppressed, %0d jumps, %0d idle clears", model.allocations,
@@ -1691,6 +1751,9 @@ module hcl_tb;
     for (int west = 3; west <= 11; west += 4)
       for (int side = 0; side < 2; side++)
         border_growth(west, side);
+
+    if (PROBES)
+      intent(border_checked > 0, "border merges timed at the event builder");
 
     // one hit matching many labels on both sides of a border
     for (int west = 7; west <= 9; west += 2) begin
