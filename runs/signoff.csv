@@ -1,0 +1,17 @@
+name,figure,value
+hcl_part,bench_clustered_hits_per_cycle,1.13
+hcl_part,bench_hits_per_cycle,2
+hcl_part,bench_records_per_cycle,2
+hcl_part,cell_area_um2,817670
+hcl_part,core_area_um2,1.90067e+06
+hcl_part,die_area_um2,1.92441e+06
+hcl_part,excepted_endpoints,4118
+hcl_part,exceptions,10
+hcl_part,hold_slack_ns,0.077922
+hcl_part,max_delays_ns,47.5
+hcl_part,period_ns,7.5
+hcl_part,power_mw,32.0634
+hcl_part,setup_slack_ns,0.263923
+hcl_part,synth_cells,39092
+hcl_part,timed_endpoints,30094
+hcl_part,wire_length_um,2.84751e+06
