@@ -29,7 +29,7 @@ $(eval $(call stamp_rule,hcl_part_synth,$(PART_RTL) constraints/hcl_part.sdc too
 $(eval $(call stamp_rule,hcl_top_synth,$(TOP_RTL) constraints/hcl_top.sdc tools/synth.tcl))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_floorplan,$(call level_flow,$(level)) \
 	$(COMMON_FLOW) flow/floorplan.tcl flow/scan_swap.tcl flow/floorplan_$(level).tcl flow/pins_$(level).tcl \
-	flow/pin_places_$(level).tcl flow/grid_$(level).tcl)))
+	flow/pin_places_$(level).tcl flow/grid_$(level).tcl flow/cut_window.tcl)))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_place,$(call level_flow,$(level)) \
 	$(COMMON_FLOW) flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl)))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_cts,$(call level_flow,$(level)) \
@@ -37,11 +37,11 @@ $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_cts,$(call le
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_grt,$(call level_flow,$(level)) \
 	$(TREE_FLOW) flow/grt.tcl flow/block_antennas.tcl)))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_route,$(call level_flow,$(level)) \
-	$(TREE_FLOW) flow/route.tcl tools/hooks/route_repair.tcl)))
+	$(TREE_FLOW) flow/route.tcl flow/cut_resistance.tcl tools/hooks/route_repair.tcl)))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_final,$(call level_flow,$(level)) \
-	$(TREE_FLOW) flow/final.tcl)))
+	$(TREE_FLOW) flow/final.tcl flow/cut_resistance.tcl)))
 $(eval $(call stamp_rule,hcl_part_views,$(call level_flow,hcl_part) $(COMMON_FLOW) flow/views.tcl \
-	flow/abstract_obstructions.tcl))
+	flow/abstract_obstructions.tcl flow/cut_window.tcl flow/cut_resistance.tcl))
 $(eval $(call stamp_rule,stream,scripts/stream_gds.py))
 $(eval $(call stamp_rule,fill,scripts/fill_gds.py))
 $(eval $(call stamp_rule,image,flow/image.tcl))

@@ -24,6 +24,7 @@ write_verilog -include_pwr_gnd $results/6_final_pg.v
 
 # extracted timing against the sdc alone, without the repair margins; the rules hold one model, so both
 # corners read the same wires
+source [file dirname [info script]]/cut_resistance.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
 foreach corner $corners {

@@ -14,7 +14,10 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
 }
 
 # repair on extracted wires, where a level asks for it
+# the placer is run once first, since the repair's own legalization fails in a session that has not placed
 if {[info exists routed_repair_rounds]} {
+    detailed_placement
+    source [file dirname [info script]]/cut_resistance.tcl
     source tools/hooks/route_repair.tcl
 }
 
