@@ -11,6 +11,9 @@ set fifo_band 60.0
 # rows above the partitions hold the buffers of the matrix pins; the band leaves five rows over the partitions'
 # halo, since cutting the rows drops a band under the least row width
 set north_band 26.46
+# top wires keep this far outside the partitions on their routing layers, where the partitions' fill reaches
+set part_fill_clearance 0.50
+set part_ring_layers {Metal2 Metal3 Metal4 Metal5}
 
 # macro places: kind, index, lower left corner and orientation
 set macro_places {
