@@ -6,6 +6,19 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# repair on extracted wires, where a level asks for it; it runs in this fresh session, since in the routing
+# session its legalization failed (DPL-0002)
+if {[info exists routed_repair_rounds]} {
+    source [file dirname [info script]]/constraints_after_tree.tcl
+    remove_fillers
+    detailed_placement
+    source [file dirname [info script]]/cut_resistance.tcl
+    source tools/hooks/route_repair.tcl
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}
+
 set antenna_count [check_antennas -report_file $results/6_final_antennas.rpt]
 
 # an inner net may keep the name of a port that scan stitching moved to another net; a netlist then joins

@@ -13,14 +13,6 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     detailed_route -output_drc $results/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
-# repair on extracted wires, where a level asks for it
-# the placer is run once first, since the repair's own legalization fails in a session that has not placed
-if {[info exists routed_repair_rounds]} {
-    detailed_placement
-    source [file dirname [info script]]/cut_resistance.tcl
-    source tools/hooks/route_repair.tcl
-}
-
 # plain filler only: decap placed after routing breaks M1.b
 filler_placement $fill_cells
 global_connect

@@ -1,13 +1,13 @@
 # floorplan
 set utilization 0.52
-set die_size {5647.68 1636.74}
+set die_size {5647.68 1655.64}
 set core_margin {4.80 3.78}
 set part_master hcl_part
 set part_channel 29.76
 set part_halo 5.0
 # the band under each fifo sram carries its 375 pins' nets; at the goal's strip of 47 rows it is 25 um, and
-# 472 nets met 302 tracks there
-set fifo_band 60.0
+# 472 nets met 302 tracks there, while 60 um passed global route only without the ring round the partitions
+set fifo_band 80.0
 # rows above the partitions hold the buffers of the matrix pins; the band leaves five rows over the partitions'
 # halo, since cutting the rows drops a band under the least row width
 set north_band 26.46
@@ -17,12 +17,12 @@ set part_ring_layers {Metal2 Metal3 Metal4 Metal5}
 
 # macro places: kind, index, lower left corner and orientation
 set macro_places {
-    {part 0 4.80 219.24 R0}
-    {part 1 1421.76 219.24 R0}
-    {part 2 2838.72 219.24 R0}
-    {part 3 4255.68 219.24 R0}
-    {sram 0 1670.88 71.82 R0}
-    {sram 1 3274.08 71.82 R0}
+    {part 0 4.80 238.14 R0}
+    {part 1 1421.76 238.14 R0}
+    {part 2 2838.72 238.14 R0}
+    {part 3 4255.68 238.14 R0}
+    {sram 0 1670.88 90.72 R0}
+    {sram 1 3274.08 90.72 R0}
 }
 set macro_halo {10.0 5.0}
 set min_row_width 14.0
@@ -88,6 +88,7 @@ set block_antennas 1
 # global route, so the top is repaired again on its extracted wires
 set routed_repair_rounds 3
 set routed_setup_margin 0.05
+set routed_hold_margin 0.10
 set antenna_margin 30
 set decap_share 0.06
 set decap_floor 0.05
