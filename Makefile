@@ -35,11 +35,11 @@ $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_place,$(call 
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_cts,$(call level_flow,$(level)) \
 	$(TREE_FLOW) flow/cts.tcl flow/spares.tcl)))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_grt,$(call level_flow,$(level)) \
-	$(TREE_FLOW) flow/grt.tcl flow/block_antennas.tcl)))
+	$(TREE_FLOW) flow/grt.tcl flow/decap.tcl flow/block_antennas.tcl)))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_route,$(call level_flow,$(level)) \
 	$(TREE_FLOW) flow/route.tcl)))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_final,$(call level_flow,$(level)) \
-	$(TREE_FLOW) flow/final.tcl flow/cut_resistance.tcl tools/hooks/route_repair.tcl)))
+	$(TREE_FLOW) flow/final.tcl flow/cut_resistance.tcl flow/decap.tcl tools/hooks/route_repair.tcl)))
 $(eval $(call stamp_rule,hcl_part_views,$(call level_flow,hcl_part) $(COMMON_FLOW) flow/views.tcl \
 	flow/abstract_obstructions.tcl flow/cut_window.tcl flow/cut_resistance.tcl))
 $(eval $(call stamp_rule,stream,scripts/stream_gds.py))

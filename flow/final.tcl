@@ -7,13 +7,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # repair on extracted wires, where a level asks for it; it runs in this fresh session, since in the routing
-# session its legalization failed (DPL-0002)
+# session its legalization failed (DPL-0002), and the decap cells make way for it and come back after it,
+# with a detailed route that clears what they meet
 if {[info exists routed_repair_rounds]} {
     source [file dirname [info script]]/constraints_after_tree.tcl
     remove_fillers
     detailed_placement
     source [file dirname [info script]]/cut_resistance.tcl
     source tools/hooks/route_repair.tcl
+    source [file dirname [info script]]/decap.tcl
+    detailed_route -output_drc $results/5_route_drc.rpt -droute_end_iter 64 -verbose 1
     filler_placement $fill_cells
     global_connect
     check_placement -verbose

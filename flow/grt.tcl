@@ -28,23 +28,8 @@ global_route -end_incremental -congestion_report_file $results/4_grt_congestion.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
 check_antennas -report_file $results/4_grt_antennas.rpt
 
-# decap before detailed routing, where it stays clean of M1.b; the cells' areas stand in for their
-# capacitance, so the target is a share of the row area
-set row_area 0.0
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
-}
-set decap_weights {}
-foreach cell $decap_cells {
-    set master [[ord::get_db] findMaster $cell]
-    lappend decap_weights $cell [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-analyze_power_grid -net VDD
-insert_decap -target_cap [expr {$decap_share * $row_area}] -cells $decap_weights -net VDD
-global_connect
+# decap before detailed routing, where it stays clean of M1.b
+source [file dirname [info script]]/decap.tcl
 
 estimate_parasitics -global_routing
 set stage 4_grt
