@@ -143,3 +143,81 @@ failed: the records still left the chip in order and with the right
 contents, and the design's assertion did not fire. On the unchanged design
 the probe runs time 30 border merges in the directed test, 340 in the BIST
 test and 152 in the configuration test, all at six cycles.
+
+Mutants
+-------
+
+The sign-off's mutant check ran on both levels with the bench group
+(``--only lock,design,bench,coverage,mutants``), before these changes and
+with the bench of commit adba803. Its benches are built without the probes,
+so its figures do not move:
+
+=========  ======================  ======================  ==========
+Level      Before                  After                   Bars
+=========  ======================  ======================  ==========
+hcl_top    25 of 30, 16 of 20      25 of 30, 16 of 20      26, 14
+hcl_part   26 of 30, 17 of 20      26 of 30, 17 of 20      26, 14
+=========  ======================  ======================  ==========
+
+The first figure of each pair counts the draw over all modules, the second
+the draw in control logic. The partition passes, and the top's draw over all
+modules stays open. Its five survivors:
+
+=======  =================================================  ==================================================
+Mutant   Change                                             Test, or why no port can see it
+=======  =================================================  ==================================================
+2        ``newest`` of the window of u_part3 region 2       No output changes. ``newest`` only decides a jump,
+         left off the core reset                            and after a reset a jump has nothing to clear: every
+                                                            window entry, label and ring group is already
+                                                            invalid, and the first hit rewrites ``newest``.
+12       bit 5 of the valid bits that a BIST clear writes   No output changes. The partition's ``edge_e_clear``
+         kept set, in the west copy of border 1             follows every ``bist_clear`` two cycles later and
+                                                            clears the entry again, and the ports are still
+                                                            closed then, so no edge hit reaches either copy.
+14       the border compare term of the BIST's top idle     No output changes. A border record is in the
+         stuck at 1                                         compare only in the two cycles after its hit's
+                                                            stage 3, while the hit is in its ring or on the
+                                                            lanes, so every partition reports idle only after
+                                                            the record has reached its queue, which the queue
+                                                            term covers.
+24       ``start`` of u_part3's BIST compare held           Failure bits are cleared in every cycle of the BIST,
+         through the whole hold                             which shows only with a faulty SRAM. The probe runs
+                                                            give ring SRAM 3 of u_part3 a stuck cell and read
+                                                            bit 15 of ``BIST_PARTS``.
+26       ``SEU_COUNT`` of u_part1 saturating at 0xefff      The probe runs preload the counters below 0xefff and
+                                                            below 0xffff. Through the ports alone the count
+                                                            needs 61,440 corrupting writes, 1.8 million ring
+                                                            cycles.
+=======  =================================================  ==================================================
+
+Each of mutants 24 and 26, and the partition's survivor 10 (a failure bit
+that is never set), was applied to a copy of the RTL, and the probe runs
+failed on it:
+
+::
+
+    make bench-rtl RTL_DIR=$COPIES/rtl_bist_start BENCH_PLUSARGS="+test=bist +seed=5"
+    mismatch at 175013.1 ns: BIST_PARTS after a BIST with stuck cells at station 0 address 09 reads 0000, expected 8421
+
+    make bench-rtl RTL_DIR=$COPIES/rtl_seu_saturation BENCH_PLUSARGS="+test=config +seed=4"
+    mismatch at 376763.1 ns: SEU_COUNT counted past 0xefff at station 1 address 04 reads efff, expected f01f
+
+    make bench-rtl RTL_DIR=$COPIES/rtl_fail_set BENCH_PLUSARGS="+test=bist +seed=5"
+    mismatch at 175013.1 ns: BIST_PARTS after a BIST with stuck cells at station 0 address 09 reads 0000, expected 8421
+
+The sign-off's bench could not take these tests. A first version bound the
+probes into the kit's clock gate and SRAM models, which the design check
+refused:
+
+::
+
+    fail bench/inside: 2 places where the bench reaches inside the design: tb/hcl_tb.sv:156 bind sg13g2_slgcp_1, tb/hcl_tb.sv:157 bind SRAM_2P_behavioral_bm_bist
+
+A hierarchical preload would not build in the mutant runs either, which
+simulate the top as one flattened module. Saturating ``SEU_COUNT`` through
+the ports, with the core clock held and the ring clock at 1 ns, made the
+configuration test take 34 s instead of 4 s in the sign-off's bench, against
+40 s for all twelve runs together, so that run was dropped. The top's
+mutant row in the pending list gives this cause. Not checked here: whether
+a project model of the SRAM with a fault input, which the sign-off reads
+from the configuration's macro table, would let its own runs see mutant 24.
