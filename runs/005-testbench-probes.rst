@@ -148,9 +148,10 @@ Mutants
 -------
 
 The sign-off's mutant check ran on both levels with the bench group
-(``--only lock,design,bench,coverage,mutants``), before these changes and
-with the bench of commit adba803. Its benches are built without the probes,
-so its figures do not move:
+(``--only lock,design,bench,coverage,mutants``), with the bench of commit
+adba803; the figures before come from the top's run before these changes and
+from run 004 for the partition. The sign-off builds its benches without the
+probes, so its figures do not move:
 
 =========  ======================  ======================  ==========
 Level      Before                  After                   Bars
