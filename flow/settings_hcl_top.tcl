@@ -87,7 +87,7 @@ set block_antennas 1
 # the lanes and the bist bus cross the strip, and detailed routing's detours cost them up to 0.25 ns over the
 # global route, so the top is repaired again on its extracted wires
 set routed_repair_rounds 3
-set routed_setup_margin 0.05
+set routed_setup_margin 0.35
 set routed_hold_margin 0.10
 set antenna_margin 30
 set decap_share 0.06
