@@ -41,7 +41,7 @@ $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_route,$(call 
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_final,$(call level_flow,$(level)) \
 	$(TREE_FLOW) flow/final.tcl flow/cut_resistance.tcl flow/decap.tcl tools/hooks/route_repair.tcl)))
 $(eval $(call stamp_rule,hcl_part_views,$(call level_flow,hcl_part) $(COMMON_FLOW) flow/views.tcl \
-	flow/abstract_obstructions.tcl flow/cut_window.tcl flow/cut_resistance.tcl))
+	flow/abstract_obstructions.tcl flow/cut_window.tcl))
 $(eval $(call stamp_rule,stream,scripts/stream_gds.py))
 $(eval $(call stamp_rule,fill,scripts/fill_gds.py))
 $(eval $(call stamp_rule,image,flow/image.tcl))

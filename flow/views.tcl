@@ -7,8 +7,7 @@ source [file dirname [info script]]/read.tcl
 set_propagated_clock [all_clocks]
 
 # one corner a session, or every view gets the slow clock to output
-source [file dirname [info script]]/cut_resistance.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_spef $results/6_final.spef
 write_timing_model -library_name ${level}_$corners $results/${level}_$corners.lib
 
 # abstract, once
