@@ -45,6 +45,11 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
     read_spef -path $part $part_spef
 }
 
+# the port budgets name the register whose clock arrival is nearest the mean, which only the extracted design
+# tells, so the constraints are read again
+read_sdc constraints/hcl_top.sdc
+set_propagated_clock [all_clocks]
+
 file mkdir $report_dir
 set report $report_dir/${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 5 -digits 3 > $report
