@@ -39,7 +39,8 @@ $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_grt,$(call le
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_route,$(call level_flow,$(level)) \
 	$(TREE_FLOW) flow/route.tcl)))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_final,$(call level_flow,$(level)) \
-	$(TREE_FLOW) flow/final.tcl flow/cut_resistance.tcl flow/decap.tcl tools/hooks/route_repair.tcl)))
+	$(TREE_FLOW) flow/final.tcl flow/cut_resistance.tcl flow/decap.tcl flow/align_partition_clocks.tcl \
+	flow/eco.tcl tools/hooks/route_repair.tcl)))
 $(eval $(call stamp_rule,hcl_part_views,$(call level_flow,hcl_part) $(COMMON_FLOW) flow/views.tcl \
 	flow/abstract_obstructions.tcl flow/cut_window.tcl))
 $(eval $(call stamp_rule,stream,scripts/stream_gds.py))

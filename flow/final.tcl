@@ -14,7 +14,17 @@ if {[info exists routed_repair_rounds]} {
     remove_fillers
     detailed_placement
     source [file dirname [info script]]/cut_resistance.tcl
+    if {[info exists part_register_latency]} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $results/5_route.spef
+        read_spef $results/5_route.spef
+        source [file dirname [info script]]/align_partition_clocks.tcl
+        detailed_placement
+    }
     source tools/hooks/route_repair.tcl
+    if {[info exists eco_cap_scale]} {
+        source [file dirname [info script]]/eco.tcl
+    }
     source [file dirname [info script]]/decap.tcl
     detailed_route -output_drc $results/5_route_drc.rpt -droute_end_iter 64 -verbose 1
     filler_placement $fill_cells

@@ -75,6 +75,14 @@ set spare_reach 150.0
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set hold_margin 0.05
+# the partition's mean register clock latency at the slow corner behind its clock pin, from its final layout
+# with the 5% late derate; the partitions' pins get as many buffers of about this delay as bring their
+# registers nearest the top registers' mean
+set part_clock clk
+set part_register_latency 1.70
+set part_clock_cell sg13g2_buf_2
+set part_clock_cell_delay 0.15
+set part_clock_cells 10
 set hold_uncertainty 0.05
 set sram_hold_margin 0.10
 set input_hold_margins {}
@@ -89,6 +97,9 @@ set block_antennas 1
 set routed_repair_rounds 3
 set routed_setup_margin 0.35
 set routed_hold_margin 0.10
+set eco_cap_scale {slow 1.12 fast 0.88}
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 set antenna_margin 30
 set decap_share 0.06
 set decap_floor 0.05

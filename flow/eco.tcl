@@ -1,0 +1,53 @@
+# one repair round on the routed design against extractions scaled per corner as sign-off scales them (its
+# slow extraction carries 12% more capacitance and its fast one 12% less), with incremental routing of what
+# the round touched
+set block [ord::get_db_block]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_eco.spef
+set spef_file [open $results/6_eco.spef]
+set spef [read $spef_file]
+close $spef_file
+foreach corner $corners {
+    set scaled [regsub {\*C_UNIT\s+1\s+PF} $spef "*C_UNIT [dict get $eco_cap_scale $corner] PF"]
+    if {$scaled eq $spef && [dict get $eco_cap_scale $corner] != 1} {
+        error "eco: no capacitance unit line in $results/6_eco.spef"
+    }
+    set out [open $results/6_eco_$corner.spef w]
+    puts -nonewline $out $scaled
+    close $out
+    read_spef -corner $corner $results/6_eco_$corner.spef
+}
+unset spef scaled
+
+# cells as they stand, to find what the round moves, resizes or adds
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $results/5_route_drc.rpt -droute_end_iter 64 -verbose 1
