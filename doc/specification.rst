@@ -202,7 +202,10 @@ The outline is derived from the first synthesis at window depth 6, with scan
 flops swapped in: 694,462 um2 of standard cells and four SRAMs of 96,267 um2.
 At 46% the core needs 694,462 / 0.46 + 385,066 = 1,894,800 um2. The region
 slices and the ring columns both grow with the logic, so the core is made
-square.
+square. Since RTL freeze the die, the core, the SRAM places and every pin
+place are fixed figures of the flow's settings and pin table, and the
+floorplan check holds the layout to them, so that the outline the top is
+built against does not move with the netlist.
 
 =========================  =====================================
 Partition figure           Value
@@ -232,16 +235,23 @@ and the east station at the east end. Each FIFO SRAM has at least 40 um of
 logic rows on its pin side; where that band and 52% cannot both hold, the band
 wins. The outline is about 3.5 to 1.
 
-The strip is as low as the FIFO SRAMs allow. Each FIFO SRAM has 80 um of
-rows on its pin side, twice the least band of 40 um, because at 40 um the
-top's global route had 940 nets to pass under the east SRAM on 341 tracks.
-For the same reason the two SRAMs stand 900 um apart, with the event builder
-between them. The SRAM (136.97 um), the band and the halos give a strip of
-234.36 um. A band of 26.46 um of rows along the north edge holds the matrix
-port buffers above the partitions. The strip's length follows from the
-partitions, four of 1387.20 um with three channels of 29.76 um. The top's
-standard cells then fill 36.7% of the strip less the FIFO SRAMs at the
-floorplan, so the band wins over 52% and the shortfall is recorded.
+The strip is as low as the FIFO SRAMs allow. Each SRAM brings 375 pin nets
+into the band on its pin side, and at the top only Metal3 and Metal5 carry
+signals east and west, since each partition is obstructed on Metal1 to Metal5
+over its whole outline and the top's wires keep 0.5 um outside it, open only
+at its pins, because the partitions' metal fill runs up to their outline.
+The strip of 47 rows that 52% would give failed global route with the SRAMs
+facing the south edge (472 nets on 302 tracks) and facing the partitions (681
+nets on 467 tracks), and a 60 um band failed at the west SRAM's corner, so
+each FIFO SRAM keeps 80 um of rows on its pin side and the SRAMs stand 900 um
+apart with the event builder between them. The SRAM (136.97 um), the band and
+the halos give a strip of 234.36 um. A band of 26.46 um of rows along the
+north edge holds the matrix port buffers above the partitions. The strip's
+length follows from the partitions, four of 1387.20 um with three channels of
+29.76 um. The top's standard cells then fill 36.7% of the strip less the FIFO
+SRAMs at the floorplan, so the band wins over 52% and the shortfall is
+recorded. The die misses the outline goal of the locked limits (at most
+9,031,000 um2) by 3.5%. The attempts are in run 006.
 
 =========================  =====================================
 Top figure                 Value
