@@ -17,4 +17,7 @@ hcl_part  86c1217  route          +0.299    0         +0.062     0         0    
 hcl_top   86c1217  route          +0.115    0         +0.062     0         0        522,268          003-first-route.rst
 hcl_part  86c1217  sign-off       +0.330    0         +0.079     0         542,792  805,938          004-first-signoff.rst
 hcl_top   86c1217  sign-off       -0.188    -0.203    +0.106     0         5,421    522,268          004-first-signoff.rst
+hcl_top   233349f  global route   -0.208    -1.27     +0.078     205       n/a      not read         006-top-floorplan.rst
+hcl_part  2f48a26  sign-off       +0.264    0         +0.078     0         0        817,670          007-closure.rst
+hcl_top   bb9ee27  route          +0.019    0         +0.101     0         0        535,578          007-closure.rst
 ========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
