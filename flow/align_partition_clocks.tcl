@@ -1,7 +1,6 @@
 # the budgets between the levels are counted against each level's mean register clock arrival, so each
-# partition's registers are brought to the top registers' mean by buffers on the partition's clock pin. The top
-# tree's routed wires differ from every estimate before routing by up to 0.5 ns, so the gap is read on the
-# extracted routed design, and the buffers are routed by the repair that follows.
+# partition's registers are brought to the top registers' mean by buffers on the partition's clock pin; the
+# caller gives the offset by which the top's mean is expected to move before the end of the flow
 proc mean_register_arrival {clock exclude} {
     set sum 0.0
     set count 0
@@ -16,7 +15,7 @@ proc mean_register_arrival {clock exclude} {
 }
 
 set block [ord::get_db_block]
-set top_mean [mean_register_arrival $part_clock u_part*]
+set top_mean [expr {[mean_register_arrival $part_clock u_part*] + $align_offset}]
 foreach inst [lsort [lmap cell [get_cells -filter "ref_name == $part_master"] {get_full_name $cell}]] {
     set clock_pin [get_pins $inst/$part_clock]
     set part_mean [expr {[get_property $clock_pin arrival_max_rise] + $part_register_latency}]

@@ -21,6 +21,15 @@ foreach clock [all_clocks] {
 }
 detailed_placement
 
+# partitions' registers on the top's mean clock arrival before any hold repair, with the growth that routing
+# gives the top's tree over this estimate
+if {[info exists part_register_latency]} {
+    estimate_parasitics -placement
+    set align_offset $part_clock_routed_growth
+    source [file dirname [info script]]/align_partition_clocks.tcl
+    detailed_placement
+}
+
 source [file dirname [info script]]/constraints_after_tree.tcl
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

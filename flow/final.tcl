@@ -18,6 +18,9 @@ if {[info exists routed_repair_rounds]} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $results/5_route.spef
         read_spef $results/5_route.spef
+        # the top tree's routed wires differ from every estimate before routing, so the rest of the gap is
+        # read here on the extracted routed design, and the buffers are routed by the repair that follows
+        set align_offset 0.0
         source [file dirname [info script]]/align_partition_clocks.tcl
         detailed_placement
     }

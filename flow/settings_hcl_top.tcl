@@ -83,6 +83,9 @@ set part_register_latency 1.70
 set part_clock_cell sg13g2_buf_2
 set part_clock_cell_delay 0.15
 set part_clock_cells 10
+# the top registers' mean clock arrival rose from 2.83 ns on the tree builder's estimate to 3.21 ns extracted
+# after routing (run 007), while the partitions' clock pins kept theirs
+set part_clock_routed_growth 0.38
 set hold_uncertainty 0.05
 set sram_hold_margin 0.10
 set input_hold_margins {}
