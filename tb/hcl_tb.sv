@@ -1029,6 +1029,7 @@ module hcl_tb;
       "resets": test_resets();
       "config": test_config();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "directed": test_directed();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
@@ -1582,6 +1583,62 @@ module hcl_tb;
     cycles(300);
     stop_traffic();
     settle();
+  endtask
+
+  // The SRAM model holds a read data bit at one in the SRAMs whose path contains +sram_fault, either ring SRAM r
+  // of partition p (u_partP.g_region[R]) or output FIFO SRAM h (u_output_fifo.g_sram[H]). The BIST must report
+  // exactly that SRAM.
+  task automatic test_bist_fault();
+    string target;
+    int part;
+    int region;
+    int half;
+    int waited;
+    bit [15:0] status_expected;
+    bit [15:0] parts_expected;
+    bit [15:0] fail_expected [1:4];
+    status_expected = 16'h0006;
+    parts_expected = '0;
+    for (int station = 1; station <= 4; station++)
+      fail_expected[station] = '0;
+    if (!$value$plusargs("sram_fault=%s", target)) begin
+      fail("no +sram_fault given");
+      return;
+    end
+    if ($sscanf(target, "u_part%d.g_region[%d]", part, region) == 2 && part >= 0 && part < 4 && region >= 0
+        && region < 4) begin
+      parts_expected[4 * part + region] = 1'b1;
+      fail_expected[part + 1][region] = 1'b1;
+    end else if ($sscanf(target, "u_output_fifo.g_sram[%d]", half) == 1 && half >= 0 && half < 2) begin
+      status_expected[3 + half] = 1'b1;
+    end else begin
+      fail($sformatf("+sram_fault=%s names no SRAM of the design", target));
+      return;
+    end
+
+    power_up();
+    bist_events++;
+    ring_write(STATION_WEST, REG_BIST_CTRL, 16'h0001);
+    waited = 0;
+    while (mx_ready != '0 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (mx_ready != '0)
+      fail("ports still open after the BIST start");
+    waited = 0;
+    while (mx_ready == '0 && waited < 40000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (mx_ready == '0)
+      fail("ports did not open after the BIST");
+
+    snapshot();
+    ring_expect(STATION_WEST, REG_BIST_STATUS, status_expected, $sformatf("BIST_STATUS with %s faulty", target));
+    ring_expect(STATION_WEST, REG_BIST_PARTS, parts_expected, $sformatf("BIST_PARTS with %s faulty", target));
+    for (int station = 1; station <= 4; station++)
+      ring_expect(station, REG_BIST_FAIL, fail_expected[station], $sformatf("BIST_FAIL with %s faulty", target));
   endtask
 
   task automatic generation_case(int variant);
