@@ -219,6 +219,72 @@ simulate the top as one flattened module. Saturating ``SEU_COUNT`` through
 the ports, with the core clock held and the ring clock at 1 ns, made the
 configuration test take 34 s instead of 4 s in the sign-off's bench, against
 40 s for all twelve runs together, so that run was dropped. The top's
-mutant row in the pending list gives this cause. Not checked here: whether
-a project model of the SRAM with a fault input, which the sign-off reads
-from the configuration's macro table, would let its own runs see mutant 24.
+mutant row in the pending list gave this cause until the SRAM model below.
+
+Faulty SRAM in the sign-off's runs
+----------------------------------
+
+The top's configuration gives the SRAM macro a model of the project's own,
+``tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv``. It instantiates the kit's
+functional core (``SRAM_2P_behavioral_bm_bist``, listed in the macro's model
+by its path in the PDK) as the kit's wrapper does, and ORs a mask into the
+read data of both ports. The mask is zero unless a plusarg sets it, so every
+other run sees the kit's behaviour. The sign-off uses the model in all of
+the top's simulations, and also for the partitions' ring SRAMs, because the
+top simulates the partitions as RTL. The partition's own configuration keeps
+the kit's model.
+
+=========================  ====================================================
+Plusarg                    Effect
+=========================  ====================================================
+``+sram_fault=TEXT``       a stuck bit in every SRAM whose instance path
+                           contains ``TEXT``
+``+sram_fault_bit=N``      read data bit ``N`` is held at one (default 0)
+=========================  ====================================================
+
+Mutant 24 holds ``start`` of the BIST compare in u_part3, so the run faults
+ring SRAM 3 of u_part3 (bit 13). The testbench's test ``bist_fault`` runs
+one BIST after power-up with no traffic, and requires ``BIST_STATUS`` 0006,
+``BIST_PARTS`` 8000, and ``BIST_FAIL`` 0008 at station 4 and 0000 at the
+other partitions. It reads the SRAM's name from the same plusarg and fails
+on one that is neither a ring SRAM (``u_partP.g_region[R]``) nor a FIFO SRAM
+(``u_output_fifo.g_sram[H]``). The design's bench already has the twelve
+runs that the sign-off allows, so this run is an extra bench in the top's
+configuration. It takes 0.6 s, and all thirteen runs 27 s together.
+
+A copy of the RTL with mutant 24 applied, built with Verilator from the
+sign-off's sources and models, fails the run:
+
+::
+
+    --- rtl/hcl_bist_compare.sv
+    +++ rtl_bist_start/hcl_bist_compare.sv
+    -  assign start = bist_hold && !hold_seen;
+    +  assign start = bist_hold;
+
+::
+
+    bench +test=bist_fault +sram_fault=u_part3.g_region[3] +sram_fault_bit=13 +period_ns=7.5
+
+    sram fault: read data bit 13 stuck at one in hcl_tb.dut.u_part3.g_region[3].u_region.u_ring.u_sram.u_macro
+    mismatch at 55463.1 ns: BIST_STATUS with u_part3.g_region[3] faulty at station 0 address 08 reads 0002, expected 0006
+    mismatch at 57313.1 ns: BIST_PARTS with u_part3.g_region[3] faulty at station 0 address 09 reads 0000, expected 8000
+    mismatch at 64713.1 ns: BIST_FAIL with u_part3.g_region[3] faulty at station 4 address 10 reads 0000, expected 0008
+    BENCH FAIL bist_fault: 3 mismatches
+
+The unchanged design passes. In the sign-off's mutant check
+(``--only lock,design,bench,coverage,mutants``) the same run catches mutant
+24 with the same three mismatches, and the top's draw over all modules now
+passes:
+
+=========  ======================  ======================  ==========
+Level      Before                  After                   Bars
+=========  ======================  ======================  ==========
+hcl_top    25 of 30, 16 of 20      26 of 30, 16 of 20      26, 14
+=========  ======================  ======================  ==========
+
+Note that a release counts only the design's own bench, which gives the top
+25 of 30 (83.3%). A release run will fail the top's mutant check unless
+this run takes the place of one of the twelve runs in the design's bench.
+Survivor 26 (``SEU_COUNT`` saturating) is still caught only by the probe
+runs.
