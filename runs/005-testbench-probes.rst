@@ -283,6 +283,10 @@ Level      Before                  After                   Bars
 hcl_top    25 of 30, 16 of 20      26 of 30, 16 of 20      26, 14
 =========  ======================  ======================  ==========
 
+The gate-level check (``--only gatesim``) simulates both netlists with the
+model and passes all 24 runs. It runs the design's bench alone, so the
+faulty SRAM run is not simulated on a netlist.
+
 Note that a release counts only the design's own bench, which gives the top
 25 of 30 (83.3%). A release run will fail the top's mutant check unless
 this run takes the place of one of the twelve runs in the design's bench.
