@@ -64,6 +64,14 @@ scheme = "synchroniser"
 from = ["u_east_registers.u_snapshot_core.acknowledge", "u_east_registers.u_snapshot_ring.request", "u_west_registers.bist_acknowledge", "u_west_registers.u_apply_core.acknowledge", "u_west_registers.u_apply_core.loaded", "u_west_registers.u_apply_core.reload_request", "u_west_registers.u_apply_ring.request", "u_west_registers.u_bist_ring.request", "u_west_registers.u_snapshot_core.acknowledge", "u_west_registers.u_snapshot_ring.request"]
 reason = "levels of the apply, reload, BIST start and snapshot handshakes, each into a two-flop synchronizer"
 
+# the partitions' reset pins are taken first, so that the entry below sees only the top's own synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition releases both resets through its own synchronizers, which its own run checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -75,13 +83,6 @@ scheme = "reset"
 from = ["u_core_reset.stage2"]
 modes = ["func"]
 reason = "the synchronized core reset also clears the ring-side synchronizer of the reload request, so a core reset always asks for a reload"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
-modes = ["func"]
-reason = "each partition releases both resets through its own synchronizers, which its own run checks"
 
 [[crossing]]
 scheme = "qualified"
