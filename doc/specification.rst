@@ -400,25 +400,25 @@ macros                            4        4        4
 ========================  =========  =======  =======
 
 Top, read from ``build/hcl_top/2_place.def`` and
-``build/hcl_top/6_final.def``, laid out at commit bb9ee27 from the frozen
+``build/hcl_top/6_final.def``, laid out at commit d6a4b7b from the frozen
 RTL:
 
 ========================  =========  =======  =======
 Class                     synthesis  2_place  6_final
 ========================  =========  =======  =======
-antenna diodes                    0        0    1,888
+antenna diodes                    0        0    1,756
 spares                            0        0    1,728
-from synthesis               17,725   17,057   16,973
-hold delay cells                  0        0    1,392
-port buffers                      0      620      593
+from synthesis               17,725   17,057   16,923
+hold delay cells                  0        0    1,874
+port buffers                      0      620      373
 clock tree                        0        0      944
 tie cells                         0      404      413
-repeaters and rebuffers           0    4,246    4,451
-logic remapped by repair          0       49       48
-unclassified                      0        0        8
-total cells                  17,725   22,376   28,438
-filler                            0        0   49,056
-decap                             0        0    5,845
+repeaters and rebuffers           0    4,246    4,697
+logic remapped by repair          0       49       52
+unclassified                      0        0       12
+total cells                  17,725   22,376   28,772
+filler                            0        0   49,539
+decap                             0        0    5,839
 macros                            6        6        6
 ========================  =========  =======  =======
 
@@ -427,7 +427,8 @@ stands beside each partition input and each gate that a partition drives,
 since the partition's abstract carries no antenna values. Hold delay cells
 stand, among other places, on the matrix ready outputs and on the BIST bus,
 where run 007's worst paths show them. Their count was not broken down by
-path.
+path. The layout of commit bb9ee27, whose partitions' clocks were aligned
+only in the final stage, had 1,392.
 
 Repeaters grow most, and nearly all of them are placed by the timing-driven
 global placement. Most of them build fan-out trees rather than cut long
