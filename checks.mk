@@ -51,10 +51,13 @@ check-bist:
 	@$(call netlist_sim,bist_top_fault,hcl_top_netlist_tb,$(TOP_NETLISTS),+test=bist +fault +expect_fault,random)
 
 # timing across both levels, each partition copy with its own parasitics
-# a sign-off run's extraction is read where it is newer than the level's netlist, else the flow's
+# a sign-off run's extraction is read where that run judged this very layout (its exported DEF has the level's
+# lines, in any order, header lines aside), else the flow's; file dates can't tell, since a rebuild rewrites
+# identical files
 signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
-parasitics = $(or $(shell test $(1)/parasitics/$(3).spef -nt $(2)/6_final.v 2>/dev/null && \
-	echo $(1)/parasitics/$(3).spef),$(2)/6_final.spef)
+layout_digest = $(shell grep -v -e '^\#' -e 'generated-by' $(1) 2>/dev/null | LC_ALL=C sort | md5sum | cut -d' ' -f1)
+same_layout = $(and $(wildcard $(1)),$(wildcard $(2)),$(filter $(call layout_digest,$(1)),$(call layout_digest,$(2))))
+parasitics = $(if $(and $(wildcard $(1)/parasitics/$(3).spef),$(call same_layout,$(1)/layout/final.def,$(2)/6_final.def)),$(1)/parasitics/$(3).spef,$(2)/6_final.spef)
 flat_mode = $(word 1,$(subst -, ,$(1)))
 flat_corner = $(word 2,$(subst -, ,$(1)))
 
