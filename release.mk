@@ -56,17 +56,18 @@ handoff_layout = LEVEL=$(1) RESULTS=$(BUILD)/$(1) PART_RESULTS=$(PART) $(4) \
 	|| { tail -20 $(RELEASE_LOGS)/$(3).log; echo "handoff: FAIL, flow/$(2).tcl on $(1)"; exit 1; }
 
 # never starts a build: it packs what the last runs left, and fails on any missing piece and on an extraction
-# that a sign-off run made before the level's layout was last written
+# from a sign-off run that judged another layout than the level's (its exported DEF compared by content, lines
+# in any order, header lines aside, since a rebuild rewrites identical files)
 handoff:
 	@missing=0; \
 	for file in $(HANDOFF_INPUTS); do \
 		test -r $$file || { echo "handoff: FAIL, $$file is missing"; missing=1; }; \
 	done; \
 	for level in $(HANDOFF_LEVELS); do \
-		for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
-			test ! -e $$spef || test $$spef -nt $(BUILD)/$$level/6_final.def || \
-				{ echo "handoff: FAIL, $$spef is older than $(BUILD)/$$level/6_final.def"; missing=1; }; \
-		done; \
+		judged=$$(grep -v -e '^#' -e 'generated-by' $(BUILD)/signoff/$$level/layout/final.def 2>/dev/null | LC_ALL=C sort | md5sum); \
+		built=$$(grep -v -e '^#' -e 'generated-by' $(BUILD)/$$level/6_final.def 2>/dev/null | LC_ALL=C sort | md5sum); \
+		test -r $(BUILD)/signoff/$$level/layout/final.def && test "$$judged" = "$$built" || \
+			{ echo "handoff: FAIL, the sign-off run in $(BUILD)/signoff/$$level judged another layout than $(BUILD)/$$level/6_final.def"; missing=1; }; \
 	done; \
 	exit $$missing
 	rm -rf $(HANDOFF)
