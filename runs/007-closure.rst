@@ -80,15 +80,15 @@ The top's fixes, in the order the reports showed them:
   in the final stage repairs on extractions scaled the same way and reroutes
   the 459 nets it touched.
 
-==========================================  ================  ================
-Top, sign-off's slack and electrical groups  Run 004           This run
-==========================================  ================  ================
-Setup, func, slow                           -0.188 ns         +0.124 ns
-Hold, fast                                  +0.106 ns         +0.117 ns
-Capacitance and slew violations             4 pins            0
-Flat setup, func, slow                      -0.216 ns         -0.070 ns
-Die                                         5647.68 x 1655.64 5647.68 x 1655.64
-==========================================  ================  ================
+===============================  ==================  ==================
+Top, slack and electrical        Run 004             Layout of bb9ee27
+===============================  ==================  ==================
+Setup, func, slow                -0.188 ns           +0.124 ns
+Hold, fast                       +0.106 ns           +0.117 ns
+Capacitance and slew misses      4 pins              0
+Flat setup, func, slow           -0.216 ns           -0.141 ns
+Die (um)                         5647.68 x 1655.64   5647.68 x 1655.64
+===============================  ==================  ==================
 
 The first whole run of the top (commit a6e0300, layout of flow commit
 bb9ee27) passed 27 checks, DRC, LVS, levels, slack and electrical among
@@ -121,3 +121,42 @@ to 0.36 ns after the top's mean, and the hold delay cells at the top rose
 from 1,392 to 1,874. Sign-off's setup slack rose to +0.192 ns and flat setup
 to -0.017 ns (on ``mx_valid[2]`` into ``u_part0``), so this layout was kept
 for the second whole run.
+
+The second whole run of the top (``signoff run --record`` at commit
+50626a7, layout of flow commit d6a4b7b) gave ``SIGNOFF OPEN``: 29 checks
+pass, and only the die area goal is open, as the pending list says. The
+faulty-SRAM run of run 005 brought the mutants to 26 of 30, and crossings
+pass with the reordered entries. Its verdict lines are in
+``runs/signoff/007-hcl_top-summary.txt``, and ``runs/signoff.csv`` holds its
+figures.
+
+=========================================  ===================  ===================
+Top, whole sign-off run                    First of run 007     Second of run 007
+=========================================  ===================  ===================
+Checks passed                              27                   29
+Failed or open                             crossings, mutants,  goals
+                                           goals
+Setup, func, slow                          +0.124 ns            +0.192 ns
+Hold, fast                                 +0.117 ns            +0.118 ns
+DRC markers                                0                    0
+Static drop at peak                        0.574%               0.574%
+Power, all levels on the workload          162.4 mW             162.3 mW
+Cells (no fill or decap)                   28,438               28,772
+=========================================  ===================  ===================
+
+The project's own checks on these layouts (``make own-checks``) pass but for
+flat timing. The scan flush went through all 16 and 80 chains, the
+four-state reset check found no unknown control output, and BIST passed and
+reported its stuck cell. The IR sum is 1.25 x (0.032% + 0.574%) = 0.758%
+against 2%, both levels' decap is 6.00%, the farthest cell from a spare
+group is 137 um at the top, and every metal of the merged GDS lies inside
+the kit's density window. Flat timing on both sign-off extractions misses by
+0.017 ns in ``func`` at the slow corner, from ``mx_valid[2]`` to idle counters
+in ``u_part0``, and passes in ``shift`` and at the fast corner. ``make
+handoff`` built all 20 views from these databases.
+
+Not done in these runs: the tie cells that hold ``RESET_B`` high on the
+partition's flops without reset are one net, which placement's repair turns
+into a tree of 901 buffers. Splitting that net into local tie cells would
+remove most of them, but it changes the signed-off partition and was left
+for a later run.

@@ -20,4 +20,6 @@ hcl_top   86c1217  sign-off       -0.188    -0.203    +0.106     0         5,421
 hcl_top   233349f  global route   -0.208    -1.27     +0.078     205       n/a      not read         006-top-floorplan.rst
 hcl_part  2f48a26  sign-off       +0.264    0         +0.078     0         0        817,670          007-closure.rst
 hcl_top   bb9ee27  route          +0.019    0         +0.101     0         0        535,578          007-closure.rst
+hcl_top   bb9ee27  sign-off       +0.124    0         +0.117     0         0        535,578          007-closure.rst
+hcl_top   d6a4b7b  sign-off       +0.192    0         +0.118     0         0        533,804          007-closure.rst
 ========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
