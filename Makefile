@@ -194,6 +194,6 @@ clean-top:
 -include checks.mk
 -include release.mk
 
-# the README's picture, drawn by flow/image.tcl from the placed top
-doc/images/hcl_top_layout.png: $(TOP)/2_place.png
+# the README's picture, drawn by flow/image.tcl from the routed top
+doc/images/hcl_top_layout.png: $(TOP)/6_final.png
 	cp $< $@
