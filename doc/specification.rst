@@ -148,8 +148,9 @@ period. ``part_id`` is tied at the top and has no hold requirement.
 The two levels' budgets add up only where each partition's registers are
 clocked at the top registers' mean arrival. The top's clock tree is built
 against the partition view's clock tree path, and after routing it reached
-the top's registers about 0.5 ns later than its estimate, while the
-partitions' clock pins kept theirs. The flow therefore delays each
+the top's registers about 0.4 ns later than its estimate (2.83 against 3.21
+ns at the slow corner in run 007), while the partitions' clock pins kept
+theirs, which left the partitions' registers 0.5 ns early. The flow therefore delays each
 partition's clock pin by buffers: after the tree, against the top's mean
 plus the 0.38 ns that routing added in run 007, and again on the extracted
 routed top for any gap that remains. The partition's mean register latency

@@ -60,8 +60,9 @@ way, so the goal is not met. The outline kept is b2, with the 80 um band and
 a strip of 62 rows: die 5647.68 by 1655.64 um (9,350,700 um2, 3.5% over the
 goal) and 36.7% utilization in the strip against 52%. a7 routed clean
 without the ring (die 5647.68 by 1636.74 um), and its route was the smallest
-seen, but it was not kept, since its wires came within the fill's spacing of
-the partitions. The
+seen, but it was not kept: without the ring the top's wires may run along the
+partitions' edges within the fill's spacing, as run 004's DRC found for the
+first top, and a7 was not checked by DRC. The
 remaining way to the goal is to take the FIFO SRAMs out of the strip's middle,
 for example to its ends with a registered read path, which changes the
 architecture and was not tried.

@@ -67,8 +67,8 @@ The top's fixes, in the order the reports showed them:
   1.64 ns), and flat timing missed by 0.935 ns where the top's own analysis
   passed. The views read the final stage's SPEF again.
 - Flat timing then showed the partitions' registers 0.5 ns earlier than the
-  top registers' mean after routing, although the tree builder had balanced
-  them to 0.15 ns on its estimate. The budgets between the levels are counted
+  top registers' mean after routing, although on the tree builder's estimate
+  they had stood within 0.07 ns of it. The budgets between the levels are counted
   against each level's mean, so every path out of a partition was padded for
   hold and the matrix inputs lost the difference. The final stage reads the
   gap on the extracted routed top and puts two buffers on each partition's
