@@ -1443,10 +1443,71 @@ module hcl_tb;
     check_counters();
   endtask
 
+  // BIST over the register ring
+  task automatic start_bist();
+    int waited;
+    bist_events++;
+    ring_write(STATION_WEST, REG_BIST_CTRL, 16'h0001);
+    waited = 0;
+    while (mx_ready != '0 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (mx_ready != '0)
+      fail("ports still open after the BIST start");
+  endtask
+
+  task automatic wait_bist_end();
+    int waited;
+    waited = 0;
+    while (mx_ready == '0 && waited < 40000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (mx_ready == '0)
+      fail("ports did not open after the BIST");
+  endtask
+
+  // The SRAM model holds a read data bit at one in the SRAMs whose path contains +sram_fault, either ring SRAM r
+  // of partition p (u_partP.g_region[R]) or output FIFO SRAM h (u_output_fifo.g_sram[H]). The BIST must report
+  // exactly that SRAM.
+  task automatic faulty_bist(string target);
+    int part;
+    int region;
+    int half;
+    bit [15:0] status_expected;
+    bit [15:0] parts_expected;
+    bit [15:0] fail_expected [1:4];
+    status_expected = 16'h0006;
+    parts_expected = '0;
+    for (int station = 1; station <= 4; station++)
+      fail_expected[station] = '0;
+    if ($sscanf(target, "u_part%d.g_region[%d]", part, region) == 2 && part >= 0 && part < 4 && region >= 0
+        && region < 4) begin
+      parts_expected[4 * part + region] = 1'b1;
+      fail_expected[part + 1][region] = 1'b1;
+    end else if ($sscanf(target, "u_output_fifo.g_sram[%d]", half) == 1 && half >= 0 && half < 2) begin
+      status_expected[3 + half] = 1'b1;
+    end else begin
+      fail($sformatf("+sram_fault=%s names no SRAM of the design", target));
+      return;
+    end
+
+    start_bist();
+    wait_bist_end();
+    snapshot();
+    ring_expect(STATION_WEST, REG_BIST_STATUS, status_expected, $sformatf("BIST_STATUS with %s faulty", target));
+    ring_expect(STATION_WEST, REG_BIST_PARTS, parts_expected, $sformatf("BIST_PARTS with %s faulty", target));
+    for (int station = 1; station <= 4; station++)
+      ring_expect(station, REG_BIST_FAIL, fail_expected[station], $sformatf("BIST_FAIL with %s faulty", target));
+  endtask
+
   task automatic test_bist();
     bit [15:0] data;
     int waited;
     longint closed_at;
+    string target;
+    int fault_from_ns;
     power_up();
     apply_config(4, 1000);
 
@@ -1465,15 +1526,7 @@ module hcl_tb;
     cycles(60);
     no_output_expected = 0;
 
-    bist_events++;
-    ring_write(STATION_WEST, REG_BIST_CTRL, 16'h0001);
-    waited = 0;
-    while (mx_ready != '0 && waited < 400) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (mx_ready != '0)
-      fail("ports still open after the BIST start");
+    start_bist();
     closed_at = cycle;
 
     // hits wait at every port for the end of the BIST
@@ -1485,13 +1538,7 @@ module hcl_tb;
     if (data[2:0] != 3'b001)
       fail($sformatf("BIST_STATUS %04h while the BIST runs", data));
 
-    waited = 0;
-    while (mx_ready == '0 && waited < 40000) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (mx_ready == '0)
-      fail("ports did not open after the BIST");
+    wait_bist_end();
 
     $display("ports opened %0d cycles after the BIST start", cycle - closed_at);
     if (cycle - closed_at < MARCH_CYCLES)
@@ -1563,13 +1610,7 @@ module hcl_tb;
     end
 
     // the next start clears the failure bits, and a core reset stops the BIST
-    bist_events++;
-    ring_write(STATION_WEST, REG_BIST_CTRL, 16'h0001);
-    waited = 0;
-    while (mx_ready != '0 && waited < 400) begin
-      @(negedge clk);
-      waited++;
-    end
+    start_bist();
     ring_write(STATION_WEST, REG_SNAPSHOT, 16'h0001);
     ring_expect(STATION_WEST, REG_SNAPSHOT, 16'h0000, "SNAPSHOT pending");
     ring_expect(STATION_WEST, REG_BIST_STATUS, 16'h0001, "BIST_STATUS while a BIST runs after stuck cells");
@@ -1583,62 +1624,29 @@ module hcl_tb;
     cycles(300);
     stop_traffic();
     settle();
+
+    // faulty SRAM
+    // The model's fault takes effect at +sram_fault_from_ns, which must come after the clean part above.
+    if ($value$plusargs("sram_fault=%s", target)) begin
+      void'($value$plusargs("sram_fault_from_ns=%d", fault_from_ns));
+      $display("clean part of the BIST test ended at %0.1f ns", $realtime);
+      if ($realtime >= fault_from_ns)
+        fail($sformatf("clean part of the BIST test ran past +sram_fault_from_ns=%0d", fault_from_ns));
+      else
+        #(fault_from_ns - $realtime);
+      @(negedge clk);
+      faulty_bist(target);
+    end
   endtask
 
-  // The SRAM model holds a read data bit at one in the SRAMs whose path contains +sram_fault, either ring SRAM r
-  // of partition p (u_partP.g_region[R]) or output FIFO SRAM h (u_output_fifo.g_sram[H]). The BIST must report
-  // exactly that SRAM.
   task automatic test_bist_fault();
     string target;
-    int part;
-    int region;
-    int half;
-    int waited;
-    bit [15:0] status_expected;
-    bit [15:0] parts_expected;
-    bit [15:0] fail_expected [1:4];
-    status_expected = 16'h0006;
-    parts_expected = '0;
-    for (int station = 1; station <= 4; station++)
-      fail_expected[station] = '0;
     if (!$value$plusargs("sram_fault=%s", target)) begin
       fail("no +sram_fault given");
       return;
     end
-    if ($sscanf(target, "u_part%d.g_region[%d]", part, region) == 2 && part >= 0 && part < 4 && region >= 0
-        && region < 4) begin
-      parts_expected[4 * part + region] = 1'b1;
-      fail_expected[part + 1][region] = 1'b1;
-    end else if ($sscanf(target, "u_output_fifo.g_sram[%d]", half) == 1 && half >= 0 && half < 2) begin
-      status_expected[3 + half] = 1'b1;
-    end else begin
-      fail($sformatf("+sram_fault=%s names no SRAM of the design", target));
-      return;
-    end
-
     power_up();
-    bist_events++;
-    ring_write(STATION_WEST, REG_BIST_CTRL, 16'h0001);
-    waited = 0;
-    while (mx_ready != '0 && waited < 400) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (mx_ready != '0)
-      fail("ports still open after the BIST start");
-    waited = 0;
-    while (mx_ready == '0 && waited < 40000) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (mx_ready == '0)
-      fail("ports did not open after the BIST");
-
-    snapshot();
-    ring_expect(STATION_WEST, REG_BIST_STATUS, status_expected, $sformatf("BIST_STATUS with %s faulty", target));
-    ring_expect(STATION_WEST, REG_BIST_PARTS, parts_expected, $sformatf("BIST_PARTS with %s faulty", target));
-    for (int station = 1; station <= 4; station++)
-      ring_expect(station, REG_BIST_FAIL, fail_expected[station], $sformatf("BIST_FAIL with %s faulty", target));
+    faulty_bist(target);
   endtask
 
   task automatic generation_case(int variant);

@@ -80,10 +80,13 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   // stuck read data bit
   // +sram_fault=TEXT selects every instance whose path contains TEXT, and +sram_fault_bit=N the read data bit
-  // held at one on both ports. Without +sram_fault the model behaves as the kit's functional model.
+  // held at one on both ports. The bit sticks from +sram_fault_from_ns on, else from time 0, so that one run can
+  // test the BIST clean first and faulty afterwards. Without +sram_fault the model behaves as the kit's functional
+  // model.
   reg [31:0] stuck_mask = 32'h0;
   string     fault_target = "";
   int        fault_bit = 0;
+  int        fault_from_ns = 0;
 
   function automatic bit path_contains(string path, string text);
     for (int start = 0; start + text.len() <= path.len(); start++)
@@ -96,8 +99,11 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     if ($value$plusargs("sram_fault=%s", fault_target) && fault_target.len() > 0
         && path_contains($sformatf("%m"), fault_target)) begin
       void'($value$plusargs("sram_fault_bit=%d", fault_bit));
+      void'($value$plusargs("sram_fault_from_ns=%d", fault_from_ns));
+      if (fault_from_ns > 0)
+        #(fault_from_ns * 1ns);
       stuck_mask = 32'h1 << fault_bit;
-      $display("sram fault: read data bit %0d stuck at one in %m", fault_bit);
+      $display("sram fault: read data bit %0d stuck at one in %m from %0d ns", fault_bit, fault_from_ns);
     end
 
   assign A_DOUT = core_a_dout | stuck_mask;
