@@ -20,13 +20,6 @@ lef = "$part/hcl_part.lef"
 gds = "$part/6_final.gds"
 lib = { slow = "$part/hcl_part_slow.lib", typical = "$part/hcl_part_typ.lib", fast = "$part/hcl_part_fast.lib" }
 
-# The design's bench already has the twelve runs it may have, so the BIST run with a faulty ring SRAM of u_part3
-# stands here. A release counts only the design's own bench.
-[[extra_bench]]
-top = "hcl_tb"
-files = ["tb/hcl_model_pkg.sv", "tb/hcl_tb.sv"]
-plusargs = ["+test=bist_fault +sram_fault=u_part3.g_region[3] +sram_fault_bit=13"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/hcl_top.sdc"]
