@@ -240,6 +240,7 @@ Plusarg                    Effect
 ``+sram_fault=TEXT``       a stuck bit in every SRAM whose instance path
                            contains ``TEXT``
 ``+sram_fault_bit=N``      read data bit ``N`` is held at one (default 0)
+``+sram_fault_from_ns=N``  the bit is held from ``N`` ns on (default 0)
 =========================  ====================================================
 
 Mutant 24 holds ``start`` of the BIST compare in u_part3, so the run faults
@@ -248,9 +249,10 @@ one BIST after power-up with no traffic, and requires ``BIST_STATUS`` 0006,
 ``BIST_PARTS`` 8000, and ``BIST_FAIL`` 0008 at station 4 and 0000 at the
 other partitions. It reads the SRAM's name from the same plusarg and fails
 on one that is neither a ring SRAM (``u_partP.g_region[R]``) nor a FIFO SRAM
-(``u_output_fifo.g_sram[H]``). The design's bench already has the twelve
-runs that the sign-off allows, so this run is an extra bench in the top's
-configuration. It takes 0.6 s, and all thirteen runs 27 s together.
+(``u_output_fifo.g_sram[H]``). The design's bench already had the twelve
+runs that the sign-off allows, so this run was first added as an extra
+bench in the top's configuration. It took 0.6 s, and all thirteen runs 27 s
+together. The design's bench now carries it (next section).
 
 A copy of the RTL with mutant 24 applied, built with Verilator from the
 sign-off's sources and models, fails the run:
@@ -283,12 +285,80 @@ Level      Before                  After                   Bars
 hcl_top    25 of 30, 16 of 20      26 of 30, 16 of 20      26, 14
 =========  ======================  ======================  ==========
 
-The gate-level check (``--only gatesim``) simulates both netlists with the
-model and passes all 24 runs. It runs the design's bench alone, so the
-faulty SRAM run is not simulated on a netlist.
+The gate-level check (``--only gatesim``) simulated both netlists with the
+model and passed all 24 runs. It runs the design's bench alone, so the
+extra bench's faulty SRAM run was not simulated on a netlist.
 
-Note that a release counts only the design's own bench, which gives the top
-25 of 30 (83.3%). A release run will fail the top's mutant check unless
-this run takes the place of one of the twelve runs in the design's bench.
-Survivor 26 (``SEU_COUNT`` saturating) is still caught only by the probe
-runs.
+A release counts only the design's own bench, which gave the top 25 of 30
+(83.3%) with the run as an extra bench. Survivor 26 (``SEU_COUNT``
+saturating) is still caught only by the probe runs.
+
+Faulty SRAM in the design's bench
+---------------------------------
+
+To count at a release, the faulty-SRAM BIST had to join one of the twelve
+runs of the design's bench. It now ends the ``bist`` run. The model holds
+its bit only from ``+sram_fault_from_ns`` on, and the ``bist`` test, when
+``+sram_fault`` is given, first runs all of its clean BISTs and traffic as
+before, then waits until that time and runs the faulty BIST with the
+register checks of ``bist_fault``. The test fails if its clean part ends
+after the fault has taken effect. Both tests start and wait for a BIST
+through the same tasks, and ``bist_fault`` still runs alone with the fault
+from time 0. The design's bench entry is now::
+
+    +test=bist +seed=5 +sram_fault=u_part3.g_region[3] +sram_fault_bit=13 +sram_fault_from_ns=230000
+
+The clean part ends at 216,960 ns in the RTL and on both netlists, so the
+fault takes effect 13 us (about 1,700 clock cycles) after it. The extra
+bench is gone from the top's configuration.
+
+Each check was seen to fail once, with the bench built by Verilator from
+the sign-off's sources and models. A fault that takes effect before the
+clean part has ended (216,000 ns) fails on the time check alone:
+
+::
+
+    bench +test=bist +seed=5 +sram_fault=u_part3.g_region[3] +sram_fault_bit=13 +sram_fault_from_ns=216000 +period_ns=7.5
+
+    sram fault: read data bit 13 stuck at one in hcl_tb.dut.u_part3.g_region[3].u_region.u_ring.u_sram.u_macro from 216000 ns
+    clean part of the BIST test ended at 216960.0 ns
+    mismatch at 216960.0 ns: clean part of the BIST test ran past +sram_fault_from_ns=216000
+    BENCH FAIL bist: 1 mismatches
+
+At 200,000 ns the stuck bit also corrupts the last hits of region 15
+(125 mismatches). A copy of the model whose mask stays zero (it still
+prints its message) fails the faulty BIST's three register checks, and so
+does the copy of the RTL with mutant 24, which passes the ``bist`` run
+without the fault:
+
+::
+
+    bench +test=bist +seed=5 +sram_fault=u_part3.g_region[3] +sram_fault_bit=13 +sram_fault_from_ns=230000 +period_ns=7.5
+
+    mismatch at 284813.1 ns: BIST_STATUS with u_part3.g_region[3] faulty at station 0 address 08 reads 0002, expected 0006
+    mismatch at 286663.1 ns: BIST_PARTS with u_part3.g_region[3] faulty at station 0 address 09 reads 0000, expected 8000
+    mismatch at 294063.1 ns: BIST_FAIL with u_part3.g_region[3] faulty at station 4 address 10 reads 0000, expected 0008
+    BENCH FAIL bist: 3 mismatches
+
+The sign-off's runs with the unchanged design:
+
+===================================  ==================  ==================
+Top                                  Before              After
+===================================  ==================  ==================
+Mutants counted at a release         25 of 30, 16 of 20  26 of 30, 16 of 20
+``bist`` run, simulated and elapsed  217 us, 1.96 s      294 us, 2.35 s
+All twelve runs, elapsed             24.1 s              24.5 s
+===================================  ==================  ==================
+
+The twelve runs take 29.6 s when the coverage check runs beside them,
+against the 40 s allowed. Mutant 24 is caught by the ``bist`` run with the
+three mismatches above, and the survivors are 2, 12, 14 and 26. The runs
+cover 99.8% of the lines and 99.5% of the branches. The gate-level check
+passes all 24 runs, and on both netlists the model reports the fault in
+``hcl_tb.dut.u_u_part3.g_region[3].u_region.u_ring.u_sram.u_macro`` from
+230,000 ns. The partition's bench, which shares the testbench and keeps the
+kit's model, passes its twelve runs unchanged.
+
+The release count could not be read from a release run itself, because the
+sign-off refuses ``--release`` together with ``--only``. With no extra bench
+left, the mutant check counts the same runs as a release does.
