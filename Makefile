@@ -10,9 +10,11 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
-COMMON_FLOW := flow/read.tcl flow/scan_twins.tcl flow/tracks.tcl
+COMMON_FLOW := flow/read.tcl flow/repair_targets.tcl flow/scan_twins.tcl flow/tracks.tcl
 TREE_FLOW := $(COMMON_FLOW) flow/constraints_after_tree.tcl flow/report_timing.tcl flow/port_buffers.tcl
 level_flow = flow/settings_$(1).tcl constraints/$(1).sdc
+# $(call top_only,LEVEL,FILES): files that only the top's stages read
+top_only = $(if $(filter hcl_top,$(1)),$(2))
 
 # content stamps
 # the checkout is laid anew each session while build/ stays, so a stage follows a hash of its sources, which is
@@ -33,16 +35,16 @@ $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_floorplan,$(c
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_place,$(call level_flow,$(level)) \
 	$(COMMON_FLOW) flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl)))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_cts,$(call level_flow,$(level)) \
-	$(TREE_FLOW) flow/cts.tcl flow/spares.tcl)))
+	$(TREE_FLOW) flow/cts.tcl flow/spares.tcl $(call top_only,$(level),flow/align_partition_clocks.tcl))))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_grt,$(call level_flow,$(level)) \
 	$(TREE_FLOW) flow/grt.tcl flow/decap.tcl flow/block_antennas.tcl)))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_route,$(call level_flow,$(level)) \
 	$(TREE_FLOW) flow/route.tcl)))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_final,$(call level_flow,$(level)) \
-	$(TREE_FLOW) flow/final.tcl flow/cut_resistance.tcl flow/decap.tcl flow/align_partition_clocks.tcl \
-	flow/eco.tcl tools/hooks/route_repair.tcl)))
+	$(TREE_FLOW) flow/final.tcl flow/cut_resistance.tcl flow/decap.tcl $(call top_only,$(level),\
+	flow/align_partition_clocks.tcl flow/scaled_spef.tcl flow/eco.tcl tools/hooks/route_repair.tcl))))
 $(eval $(call stamp_rule,hcl_part_views,$(call level_flow,hcl_part) $(COMMON_FLOW) flow/views.tcl \
-	flow/abstract_obstructions.tcl flow/cut_window.tcl))
+	flow/scaled_spef.tcl flow/abstract_obstructions.tcl flow/cut_window.tcl))
 $(eval $(call stamp_rule,stream,scripts/stream_gds.py))
 $(eval $(call stamp_rule,fill,scripts/fill_gds.py))
 $(eval $(call stamp_rule,image,flow/image.tcl))
@@ -79,7 +81,7 @@ synth-part: $(PART)/synth.v
 floorplan-part: $(PART)/1_floorplan.odb
 place-part: $(PART)/2_place.odb $(PART)/2_place.png
 route-part: $(PART)/6_final.def $(PART)/6_final.png
-views-part: $(PART)/hcl_part.lef $(PART)/hcl_part_slow.lib $(PART)/hcl_part_typ.lib $(PART)/hcl_part_fast.lib
+views-part: $(PART)/hcl_part.lef $(PART)/hcl_part_clock_latency.txt $(PART)/hcl_part_slow.lib $(PART)/hcl_part_typ.lib $(PART)/hcl_part_fast.lib
 gds-part: $(PART)/6_final.gds
 check-part: $(PART)/2_place.def $(STAMPS)/hcl_part_check
 	$(call check,hcl_part,2_place,check_floorplan)
@@ -98,7 +100,7 @@ $(PART)/2_place.odb $(PART)/2_place.def &: $(PART)/1_floorplan.odb $(STAMPS)/hcl
 	$(call layout,hcl_part,place)
 
 # timing views, one corner a session
-$(PART)/hcl_part_slow.lib $(PART)/hcl_part.lef &: $(PART)/6_final.odb $(PART)/6_final.spef $(STAMPS)/hcl_part_views
+$(PART)/hcl_part_slow.lib $(PART)/hcl_part.lef $(PART)/hcl_part_clock_latency.txt &: $(PART)/6_final.odb $(PART)/6_final.spef $(STAMPS)/hcl_part_views
 	CORNER=slow $(call layout,hcl_part,views,views_slow)
 
 $(PART)/hcl_part_%.lib: $(PART)/6_final.odb $(PART)/6_final.spef $(STAMPS)/hcl_part_views
@@ -120,7 +122,7 @@ $(TOP)/synth.v: $(STAMPS)/hcl_top_synth
 	@mkdir -p $(TOP)
 	$(call synthesize,hcl_top,hcl_part,$(TOP_RTL))
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(PART)/hcl_part.lef $(PART)/hcl_part_slow.lib $(PART)/hcl_part_typ.lib \
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(PART)/hcl_part.lef $(PART)/hcl_part_clock_latency.txt $(PART)/hcl_part_slow.lib $(PART)/hcl_part_typ.lib \
 		$(PART)/hcl_part_fast.lib $(STAMPS)/hcl_top_floorplan
 	$(call layout,hcl_top,floorplan)
 

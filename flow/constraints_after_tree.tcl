@@ -2,6 +2,7 @@
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
+source [file dirname [info script]]/repair_targets.tcl
 
 # the srams' inputs get extra hold margin over the sdc's uncertainty
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "name =~ *CLK"]

@@ -23,7 +23,7 @@ detailed_placement
 
 # partitions' registers on the top's mean clock arrival before any hold repair, with the growth that routing
 # gives the top's tree over this estimate
-if {[info exists part_register_latency]} {
+if {[info exists part_clock]} {
     estimate_parasitics -placement
     set align_offset $part_clock_routed_growth
     source [file dirname [info script]]/align_partition_clocks.tcl

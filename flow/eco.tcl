@@ -1,23 +1,9 @@
-# one repair round on the routed design against extractions scaled per corner as sign-off scales them (its
-# slow extraction carries 12% more capacitance and its fast one 12% less), with incremental routing of what
-# the round touched
+# one repair round on the routed design against the corner-scaled extractions, with incremental routing of
+# what the round touched
 set block [ord::get_db_block]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_eco.spef
-set spef_file [open $results/6_eco.spef]
-set spef [read $spef_file]
-close $spef_file
-foreach corner $corners {
-    set scaled [regsub {\*C_UNIT\s+1\s+PF} $spef "*C_UNIT [dict get $eco_cap_scale $corner] PF"]
-    if {$scaled eq $spef && [dict get $eco_cap_scale $corner] != 1} {
-        error "eco: no capacitance unit line in $results/6_eco.spef"
-    }
-    set out [open $results/6_eco_$corner.spef w]
-    puts -nonewline $out $scaled
-    close $out
-    read_spef -corner $corner $results/6_eco_$corner.spef
-}
-unset spef scaled
+read_scaled_spef $results/6_eco.spef $corners
 
 # cells as they stand, to find what the round moves, resizes or adds
 set before {}
@@ -28,6 +14,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+# the round's buffers may drive long wires that no later repair sees
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 set touched {}

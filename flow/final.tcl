@@ -14,10 +14,11 @@ if {[info exists routed_repair_rounds]} {
     remove_fillers
     detailed_placement
     source [file dirname [info script]]/cut_resistance.tcl
-    if {[info exists part_register_latency]} {
+    source [file dirname [info script]]/scaled_spef.tcl
+    if {[info exists part_clock]} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $results/5_route.spef
-        read_spef $results/5_route.spef
+        read_scaled_spef $results/5_route.spef $corners
         # the top tree's routed wires differ from every estimate before routing, so the rest of the gap is
         # read here on the extracted routed design, and the buffers are routed by the repair that follows
         set align_offset 0.0
@@ -25,7 +26,7 @@ if {[info exists routed_repair_rounds]} {
         detailed_placement
     }
     source tools/hooks/route_repair.tcl
-    if {[info exists eco_cap_scale]} {
+    if {[info exists eco_setup_margin]} {
         source [file dirname [info script]]/eco.tcl
     }
     source [file dirname [info script]]/decap.tcl

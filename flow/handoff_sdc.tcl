@@ -3,7 +3,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source [file dirname [info script]]/settings_$level.tcl
 
 # slow corner, with the sign-off extraction
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
 if {$level eq "hcl_top"} {
     read_liberty $::env(PART_RESULTS)/hcl_part_slow.lib

@@ -5,6 +5,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source [file dirname [info script]]/settings_$level.tcl
 
 # libraries, the slow corner unless a stage names more
+# cells are timed with the platform's copy of the kit's Liberty, which sign-off reads too; the kit's own copy
+# is a later revision whose tables differ, and one top path read 0.2 ns slower with it
 set cell_libs {
     slow sg13g2_stdcell_slow_1p08V_125C
     typ sg13g2_stdcell_typ_1p20V_25C
@@ -29,7 +31,7 @@ if {[llength $corners] > 1} {
 }
 foreach corner $corners {
     set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    read_liberty {*}$scene $kit/sg13g2_stdcell/lib/[dict get $cell_libs $corner].lib
+    read_liberty {*}$scene $platform/lib/[dict get $cell_libs $corner].lib
     read_liberty {*}$scene $kit/sg13g2_sram/lib/${sram_master}_[dict get $sram_libs $corner].lib
     if {$level eq "hcl_top"} {
         read_liberty {*}$scene $::env(PART_RESULTS)/hcl_part_$corner.lib
@@ -45,6 +47,7 @@ if {[info exists design_db]} {
 }
 set mode func
 read_sdc constraints/$level.sdc
+source [file dirname [info script]]/repair_targets.tcl
 
 # wire rc: the platform's values, scaled per corner when more than one is loaded
 if {[llength $corners] == 1} {

@@ -55,6 +55,8 @@ set setup_margin 0.0
 
 # timing corners: wire rc scaled as the extraction corners
 set rc_scale {slow 1.1 typ 1.0 fast 0.9}
+# sign-off extracts once and scales the capacitance by these at its slow and fast corners
+set extraction_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # spare groups
 set spare_clock clk

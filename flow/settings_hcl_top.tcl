@@ -58,12 +58,17 @@ set scan_max_length 500
 # repairs aim this far inside the Liberty limits of every corner loaded, since the sram's transition limit is
 # tighter at the fast and typical corners than at the slow one that placement reads
 set slew_margin 20
+# the bist broadcast and the lanes run up to 2.8 mm, and with the Liberty's limit of 2.5 ns alone they got
+# weak buffers with 0.7 to 0.9 ns edges and missed setup into u_part0
+set max_data_slew 0.6
 set cap_margin 15
 set place_density 0.65
 set setup_margin 0.0
 
 # timing corners: wire rc scaled as the extraction corners
 set rc_scale {slow 1.1 typ 1.0 fast 0.9}
+# sign-off extracts once and scales the capacitance by these at its slow and fast corners
+set extraction_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # spare groups
 set spare_clock clk
@@ -75,17 +80,21 @@ set spare_reach 150.0
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set hold_margin 0.05
-# the partition's mean register clock latency at the slow corner behind its clock pin, from its final layout
-# with the 5% late derate; the partitions' pins get as many buffers of about this delay as bring their
-# registers nearest the top registers' mean
+# each partition's pin gets as many buffers of about this delay as bring its registers, at the latency that its
+# slow view measured behind the pin, nearest the top registers' mean; the one on the pin is strong, since over
+# a fifo sram no row lies near the pin and its wire there took 0.19 pF (0.62 ns of slew and 0.57 ns of delay
+# in run 007's u_part1)
 set part_clock clk
-set part_register_latency 1.70
 set part_clock_cell sg13g2_buf_2
+set part_clock_drive_cell sg13g2_buf_8
 set part_clock_cell_delay 0.15
 set part_clock_cells 10
-# the top registers' mean clock arrival rose from 2.83 ns on the tree builder's estimate to 3.21 ns extracted
-# after routing (run 007), while the partitions' clock pins kept theirs
-set part_clock_routed_growth 0.38
+# from the tree builder's estimate to the extraction after routing, run 007's top registers' mean rose by
+# 0.19 ns and the partitions with a short pin wire fell by 0.08 ns; the final stage can only add delay, so the
+# tree stage aims at this offset and leaves the rest of the gap to it
+set part_clock_routed_growth 0.26
+# margin on the reset's path into the partitions' synchronizers
+set part_reset_margin 0.2
 set hold_uncertainty 0.05
 set sram_hold_margin 0.10
 set input_hold_margins {}
@@ -100,7 +109,6 @@ set block_antennas 1
 set routed_repair_rounds 3
 set routed_setup_margin 0.35
 set routed_hold_margin 0.10
-set eco_cap_scale {slow 1.12 fast 0.88}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set antenna_margin 30

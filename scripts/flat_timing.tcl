@@ -15,7 +15,7 @@ foreach path [list $top_netlist $part_netlist $top_spef $part_spef] {
     }
 }
 
-# libraries
+# libraries, the cells' from the platform as sign-off reads them
 set cell_libs {
     slow sg13g2_stdcell_slow_1p08V_125C
     fast sg13g2_stdcell_fast_1p32V_m40C
@@ -27,7 +27,7 @@ set sram_libs {
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram_master.lef
-read_liberty $kit/sg13g2_stdcell/lib/[dict get $cell_libs $corner].lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/[dict get $cell_libs $corner].lib
 read_liberty $kit/sg13g2_sram/lib/${sram_master}_[dict get $sram_libs $corner].lib
 
 # the partition enters as its netlist, not as its timing view, so paths run through it
