@@ -6,7 +6,7 @@ HANDOFF_LEVELS := hcl_part hcl_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: signoff signoff-part signoff-top handoff
+.PHONY: signoff signoff-part signoff-top release release-part release-top handoff
 
 # whole sign-off runs
 # every step runs even after one fails, so a single run gives the verdict of every level; a step without a
@@ -31,12 +31,22 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: no level failed"
 
+# each run writes its figures to runs/signoff.csv, against which a release run and CI compare theirs
 signoff-part: route-part views-part gds-part
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/hcl_part.toml --out $(BUILD)/signoff/hcl_part
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/hcl_part.toml --record --out $(BUILD)/signoff/hcl_part
 
 # the top reads the partition's views and gds as a macro
 signoff-top: route-top gds-top views-part gds-part
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/hcl_top.toml -D part=$(PART) --out $(BUILD)/signoff/hcl_top
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/hcl_top.toml -D part=$(PART) --record --out $(BUILD)/signoff/hcl_top
+
+# release runs, after make signoff has written the record of the same layouts; an open item fails them
+release: release-part release-top
+
+release-part:
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/hcl_part.toml --release --out $(BUILD)/signoff/hcl_part_release
+
+release-top:
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/hcl_top.toml -D part=$(PART) --release --out $(BUILD)/signoff/hcl_top_release
 
 # handoff
 HANDOFF_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
