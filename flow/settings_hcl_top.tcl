@@ -58,7 +58,7 @@ set scan_max_length 500
 # repairs aim this far inside the Liberty limits of every corner loaded, since the sram's transition limit is
 # tighter at the fast and typical corners than at the slow one that placement reads
 set slew_margin 20
-# the bist broadcast and the lanes run up to 2.8 mm, and with the Liberty's limit of 2.5 ns alone they got
+# the bist broadcast runs up to 4.3 mm along the strip, and with the Liberty's limit of 2.5 ns alone it got
 # weak buffers with 0.7 to 0.9 ns edges and missed setup into u_part0
 set max_data_slew 0.6
 set cap_margin 15
