@@ -116,6 +116,14 @@ driven by ``scan_en`` or ``test_mode``. Every crossing between the clocks is a
 two-flop synchronizer (``hcl_sync``) or held data qualified by one, and is
 bounded by a maximum delay of one core period.
 
+Timing is read at three corners: slow (1.08 V, 125 C), typical (1.2 V, 25 C)
+and fast (1.32 V, -40 C), with one extraction whose capacitance is scaled by
+1.12 at the slow corner and 0.88 at the fast one. Every timing step reads the
+cell Liberty that sign-off reads, the layout flow's platform copy (revision
+0.1.3). The kit's own copy (revision 0.1.4) has other transition tables and
+pin capacitances, and one top path read 0.2 ns slower with it (run 008).
+The design is not timed against it.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -147,16 +155,22 @@ period. ``part_id`` is tied at the top and has no hold requirement.
 
 The two levels' budgets add up only where each partition's registers are
 clocked at the top registers' mean arrival. The top's clock tree is built
-against the partition view's clock tree path, and after routing it reached
-the top's registers about 0.4 ns later than its estimate (2.83 against 3.21
-ns at the slow corner in run 007), while the partitions' clock pins kept
-theirs, which left the partitions' registers 0.5 ns early. The flow therefore delays each
-partition's clock pin by buffers: after the tree, against the top's mean
-plus the 0.38 ns that routing added in run 007, and again on the extracted
-routed top for any gap that remains. The partition's mean register latency
-behind its clock pin (1.70 ns at the slow corner with the late derate) is a
-figure of the top's settings, read from the partition's final layout. Flat
-timing across both levels is the figure that judges the result.
+against the partition view's clock tree path, and routing then moves the
+top's registers later than the tree builder's estimate (by 0.19 ns in run
+007). The flow therefore delays each partition's clock pin by buffers: after
+the tree, against the top's mean plus 0.26 ns, and again on the extracted
+routed top for any gap that remains. The buffer on the pin is a strong one,
+since over a FIFO SRAM no row lies near the pin and the buffer is placed
+under the SRAM. The partition's mean register latency behind its clock pin is
+measured at the slow corner, with the late derate, when its slow view is
+written (1.873 ns in run 008), and the top reads it from there.
+
+The partition's view folds that latency into the arc of its ``rst_n`` pin,
+where the reset's maximum delay, taken without clock latency, would count it
+in the reset's favour. The top's repairs therefore hold ``rst_n`` to the
+partitions' pins to the period less that latency and 0.2 ns. Flat timing
+across both levels, with the levels' netlists and sign-off's extractions, is
+the figure that judges the result.
 
 Resets
 ~~~~~~
@@ -390,58 +404,62 @@ hold delay cells. Filler, decap and macros are shown apart and are not in
 the total.
 
 Partition, read from ``build/hcl_part/2_place.def`` and
-``build/hcl_part/6_final.def``, laid out at commit 2f48a26 from the frozen
-RTL:
+``build/hcl_part/6_final.def`` of the release build (run 009, flow commit
+b8291ea) from the frozen RTL:
 
 ========================  =========  =======  =======
 Class                     synthesis  2_place  6_final
 ========================  =========  =======  =======
-antenna diodes                    0        0        4
+antenna diodes                    0        0        3
 spares                            0        0    1,458
-from synthesis               39,092   35,607   35,607
-hold delay cells                  0        0    1,403
-port buffers                      0      351      207
-clock tree                        0        0    1,206
+from synthesis               39,092   35,571   35,462
+hold delay cells                  0        1    1,089
+port buffers                      0      352      199
+clock tree                        0        0    1,277
 tie cells                         0      792      792
-repeaters and rebuffers           0    7,507    7,893
-logic remapped by repair          0      313      313
+repeaters and rebuffers           0    7,463    7,800
+logic remapped by repair          0      360      360
 unclassified                      0        0        0
-total cells                  39,092   44,570   48,883
-filler                            0        0   60,811
-decap                             0        0    7,583
+total cells                  39,092   44,539   48,440
+filler                            0        0   60,829
+decap                             0        0    7,563
 macros                            4        4        4
 ========================  =========  =======  =======
 
-Top, read from ``build/hcl_top/2_place.def`` and
-``build/hcl_top/6_final.def``, laid out at commit d6a4b7b from the frozen
-RTL:
+Top, read from the same build's ``build/hcl_top/2_place.def`` and
+``build/hcl_top/6_final.def``:
 
 ========================  =========  =======  =======
 Class                     synthesis  2_place  6_final
 ========================  =========  =======  =======
-antenna diodes                    0        0    1,756
+antenna diodes                    0        0    1,439
 spares                            0        0    1,728
-from synthesis               17,725   17,057   16,923
-hold delay cells                  0        0    1,874
-port buffers                      0      620      373
-clock tree                        0        0      944
+from synthesis               17,725   17,078   16,967
+hold delay cells                  0        1    1,490
+port buffers                      0      604      513
+clock tree                        0        0      943
 tie cells                         0      404      413
-repeaters and rebuffers           0    4,246    4,697
-logic remapped by repair          0       49       52
-unclassified                      0        0       12
-total cells                  17,725   22,376   28,772
-filler                            0        0   49,539
-decap                             0        0    5,839
+repeaters and rebuffers           0    6,912    7,911
+logic remapped by repair          0        1       12
+unclassified                      0        0       11
+total cells                  17,725   25,000   31,427
+filler                            0        0   48,445
+decap                             0        0    5,897
 macros                            6        6        6
 ========================  =========  =======  =======
 
-At the top the antenna diodes are the largest class after repeaters: one
-stands beside each partition input and each gate that a partition drives,
-since the partition's abstract carries no antenna values. Hold delay cells
-stand, among other places, on the matrix ready outputs and on the BIST bus,
-where run 007's worst paths show them. Their count was not broken down by
-path. The layout of commit bb9ee27, whose partitions' clocks were aligned
-only in the final stage, had 1,392.
+At the top the repeaters are the largest class, and rose from 4,697 in run
+007 to 7,911. Holding the top's data nets to 0.6 ns of slew alone took the
+top from 29,253 to 30,663 cells in run 008. The repeaters were not broken
+down by net. The antenna diodes
+come next: one stands beside each partition input and each gate that a
+partition drives, since the partition's abstract carries no antenna values.
+The hold delay cells fell from 1,874 in run 007 to 1,490 once the partitions'
+clocks were aligned on sign-off's library and extraction, and were not
+broken down by path either.
+
+The breakdown below was read from run 007's partition (commit 2f48a26),
+which had 48,883 cells against the 48,440 above.
 
 Repeaters grow most, and nearly all of them are placed by the timing-driven
 global placement. Most of them build fan-out trees rather than cut long

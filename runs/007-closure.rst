@@ -125,7 +125,8 @@ for the second whole run.
 The second whole run of the top (``signoff run --record`` at commit
 50626a7, layout of flow commit d6a4b7b) gave ``SIGNOFF OPEN``: 29 checks
 pass, and only the die area goal is open, as the pending list says. The
-faulty-SRAM run of run 005 brought the mutants to 26 of 30, and crossings
+faulty-SRAM run of run 005, then an extra bench that a release does not
+count, brought the mutants to 26 of 30, and crossings
 pass with the reordered entries. Its verdict lines are in
 ``runs/signoff/007-hcl_top-summary.txt``, and ``runs/signoff.csv`` holds its
 figures.
