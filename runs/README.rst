@@ -4,7 +4,9 @@ Runs
 Each row is one run that decided something. Timing is setup at the slow
 corner in ``func`` (5% derates, 0.2 ns uncertainty), with ideal clocks before
 the clock tree, and hold at the fast corner. The DRC column counts the
-router's markers at route and the kit's deck at sign-off. Records of the runs are in the files named in the last column.
+router's markers at route and the kit's deck at sign-off. Run 008's rows
+are sign-off's timing group alone. Records of the runs are in the files
+named in the last column.
 
 ========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
 Level     Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Cell area (um2)  Record
@@ -22,4 +24,8 @@ hcl_part  2f48a26  sign-off       +0.264    0         +0.078     0         0    
 hcl_top   bb9ee27  route          +0.019    0         +0.101     0         0        535,578          007-closure.rst
 hcl_top   bb9ee27  sign-off       +0.124    0         +0.117     0         0        535,578          007-closure.rst
 hcl_top   d6a4b7b  sign-off       +0.192    0         +0.118     0         0        533,804          007-closure.rst
+hcl_part  b8291ea  sign-off       +0.327    0         +0.070     0         not run  812,349          008-levels-timing.rst
+hcl_top   b8291ea  sign-off       +0.071    0         +0.139     0         not run  566,398          008-levels-timing.rst
+hcl_part  b8291ea  release        +0.327    0         +0.070     0         0        812,349          009-release.rst
+hcl_top   b8291ea  release        +0.071    0         +0.139     0         0        566,398          009-release.rst
 ========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================

@@ -2,32 +2,32 @@ name,figure,value
 hcl_part,bench_clustered_hits_per_cycle,1.13
 hcl_part,bench_hits_per_cycle,2
 hcl_part,bench_records_per_cycle,2
-hcl_part,cell_area_um2,817670
+hcl_part,cell_area_um2,812349
 hcl_part,core_area_um2,1.90067e+06
 hcl_part,die_area_um2,1.92441e+06
 hcl_part,excepted_endpoints,4118
 hcl_part,exceptions,10
-hcl_part,hold_slack_ns,0.077922
+hcl_part,hold_slack_ns,0.070381
 hcl_part,max_delays_ns,47.5
 hcl_part,period_ns,7.5
-hcl_part,power_mw,32.0634
-hcl_part,setup_slack_ns,0.263923
+hcl_part,power_mw,32.7078
+hcl_part,setup_slack_ns,0.327363
 hcl_part,synth_cells,39092
 hcl_part,timed_endpoints,30094
-hcl_part,wire_length_um,2.84751e+06
+hcl_part,wire_length_um,2.85679e+06
 hcl_top,bench_clustered_hits_per_cycle,1.13
 hcl_top,bench_hits_per_cycle,2
 hcl_top,bench_records_per_cycle,2
-hcl_top,cell_area_um2,533804
+hcl_top,cell_area_um2,566398
 hcl_top,core_area_um2,9.29201e+06
 hcl_top,die_area_um2,9.35052e+06
 hcl_top,excepted_endpoints,1706
 hcl_top,exceptions,8
-hcl_top,hold_slack_ns,0.117768
+hcl_top,hold_slack_ns,0.138969
 hcl_top,max_delays_ns,47.5
 hcl_top,period_ns,7.5
-hcl_top,power_mw,162.318
-hcl_top,setup_slack_ns,0.192158
+hcl_top,power_mw,166.059
+hcl_top,setup_slack_ns,0.070727
 hcl_top,synth_cells,17725
 hcl_top,timed_endpoints,22352
-hcl_top,wire_length_um,2.70589e+06
+hcl_top,wire_length_um,2.83085e+06
