@@ -179,6 +179,32 @@ the places of the west and east taps move with the height of the die. The
 drop budget that the chip's own grid shares is given in the Design
 specification's section Power.
 
+The static drop below was read by the sign-off command with the power of
+the testbench's ``workload`` run, in which all sixteen matrix ports burst
+and the output runs at full rate. The density is that of the merged GDS of
+the top against the kit's global windows. Both come from release 1.0 (run
+009).
+
+==========================  ============  ============  ================
+Figure                      ``hcl_part``  ``hcl_top``   Both levels
+==========================  ============  ============  ================
+Power                       32.7 mW       166.1 mW
+Static drop at peak         0.049%        0.587%        0.636%
+Static drop at 1.25 x peak  0.061%        0.734%        0.795% (max 2%)
+==========================  ============  ============  ================
+
+==========  =======  ============
+Layer       Density  Window
+==========  =======  ============
+Metal1      36.5%    35% to 60%
+Metal2      38.5%    35% to 60%
+Metal3      39.5%    35% to 60%
+Metal4      49.5%    35% to 60%
+Metal5      48.9%    35% to 60%
+TopMetal1   37.9%    25% to 70%
+TopMetal2   39.7%    25% to 70%
+==========  =======  ============
+
 Keep-outs and layers
 --------------------
 
@@ -265,20 +291,49 @@ tie_nets     ``pin=net`` for every pin on a tie net, the nets to cut
 
 The grid pitch is the widest gap from a group's centre to that of its
 nearest neighbour, along x or y. The farthest logic cell is measured from
-its centre to the nearest group centre. The partition's summary, as the
-script printed it from ``build/hcl_part/6_final.def``:
+its centre to the nearest group centre. The summary, as the script printed
+it from the release build of run 009 (flow commit b8291ea):
 
 ::
 
-    hcl_part: build/hcl_part/6_final.def
     hcl_part: 81 groups of 9 spare cells and 9 tie cells, 1458 cells in all
-    hcl_part: grid pitch 153.5 um, widest gap from a group to its nearest
-    hcl_part: farthest of 46,628 logic cells 135.8 um from a group (rebuffer1119)
+    hcl_part: grid pitch 154.7 um, widest gap from a group to its nearest
+    hcl_part: farthest of 46,186 logic cells 140.1 um from a group (rebuffer1163)
     hcl_part: every spare input but the flops' clock is on a tie net
-
-The top's summary is to be added from its final layout.
+    hcl_top: 96 groups of 9 spare cells and 9 tie cells, 1728 cells in all
+    hcl_top: grid pitch 176.2 um, widest gap from a group to its nearest
+    hcl_top: farthest of 27,845 logic cells 138.8 um from a group (load_slew10373)
+    hcl_top: every spare input but the flops' clock is on a tie net
 
 Not signed off
 --------------
 
-To be completed from the release run.
+The partition passes the sign-off command, in its whole run and in its
+release run. The top does not: its whole run is open on the die area goal
+alone, and its release run, which allows nothing open, fails on that goal
+alone.
+The runs are those of release 1.0 (run 009).
+
+=================================  ===========================  =============================================
+Item                               Figure                       Cause
+=================================  ===========================  =============================================
+Die area of ``hcl_top``            9,350,525 um2, goal          the FIFO SRAMs' pins need a band of 80 um
+                                   9,031,000 um2 (3.5% over)    under the partitions, where the goal's
+                                                                strip leaves room for about 25 um
+Top utilization at the floorplan   36.7%, planned 52%           the same band
+=================================  ===========================  =============================================
+
+Other limits of the hand-off, outside what the sign-off command judges:
+
+- Flat timing across both levels passes with +0.039 ns of setup and +0.007
+  ns of hold, the latter at the fast corner on a scan output.
+- Timing was read with the flow's platform copy of the cell Liberty
+  (revision 0.1.3), which the sign-off command reads. The kit's own copy,
+  revision 0.1.4, was not used, and read one top path 0.2 ns slower.
+- The BIST broadcast has no register stage near the partitions and the
+  FIFO SRAMs. It meets its 3.5 ns budget into each partition as a repaired
+  buffer tree, with +0.200 ns at worst.
+- The flow holds ``rst_n`` to the partitions' pins to the period less the
+  partition's clock latency, a target that the delivered constraints do not
+  carry, because the partition's timing view cannot express it. The
+  project's flat timing check times it.
