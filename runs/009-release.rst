@@ -2,10 +2,9 @@ Release runs
 ============
 
 ``make signoff`` ran from a clean clone of commit b301a3c with an empty build
-folder. It synthesized both levels
-from the RTL frozen at 158374b, laid them out with the flow of commit
-b8291ea, ran the sign-off command whole on each level with ``--record`` and
-ended with ``make own-checks``. It took 128 minutes. To overlap the work, the
+folder. It synthesized both levels from the RTL frozen at 158374b, laid them
+out with the flow of commit b8291ea, ran the sign-off command whole on each
+level with ``--record`` and ended with ``make own-checks``. It took 128 minutes. To overlap the work, the
 top's layout and GDS were built by ``make route-top gds-top`` in the same
 checkout while the partition's run went on, so ``make signoff`` found them
 up to date. Both layouts equal those of run 008's row f by content (DEF
