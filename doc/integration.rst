@@ -311,8 +311,7 @@ Not signed off
 The partition passes the sign-off command, in its whole run and in its
 release run. The top does not: its whole run is open on the die area goal
 alone, and its release run, which allows nothing open, fails on that goal
-alone.
-The runs are those of release 1.0 (run 009).
+alone. The runs are those of release 1.0 (run 009).
 
 =================================  ===========================  =============================================
 Item                               Figure                       Cause
@@ -328,8 +327,9 @@ Other limits of the hand-off, outside what the sign-off command judges:
 - Flat timing across both levels passes with +0.039 ns of setup and +0.007
   ns of hold, the latter at the fast corner on a scan output.
 - Timing was read with the flow's platform copy of the cell Liberty
-  (revision 0.1.3), which the sign-off command reads. The kit's own copy,
-  revision 0.1.4, was not used, and read one top path 0.2 ns slower.
+  (revision 0.1.3), which the sign-off command reads. Read with the kit's
+  own copy, revision 0.1.4, flat timing misses by 0.166 ns of setup at the
+  slow corner and 0.035 ns of hold at the fast corner.
 - The BIST broadcast has no register stage near the partitions and the
   FIFO SRAMs. It meets its 3.5 ns budget into each partition as a repaired
   buffer tree, with +0.200 ns at worst.

@@ -120,9 +120,10 @@ Timing is read at three corners: slow (1.08 V, 125 C), typical (1.2 V, 25 C)
 and fast (1.32 V, -40 C), with one extraction whose capacitance is scaled by
 1.12 at the slow corner and 0.88 at the fast one. Every timing step reads the
 cell Liberty that sign-off reads, the layout flow's platform copy (revision
-0.1.3). The kit's own copy (revision 0.1.4) has other transition tables and
-pin capacitances, and one top path read 0.2 ns slower with it (run 008).
-The design is not timed against it.
+0.1.3). The kit's own copy (revision 0.1.4) differs in some tables and pin
+capacitances, and one top path read 0.2 ns slower with it (run 008). The
+layouts are closed against revision 0.1.3, and read with revision 0.1.4
+their flat timing misses (run 009).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -63,10 +63,10 @@ that register +0.188 ns. The same netlist, extraction and constraints gave
 -0.010 ns in OpenROAD's timer as well, and +0.196 ns once the platform's copy
 of the cell Liberty was read in place of the kit's own. Sign-off reads
 ``platforms/ihp-sg13g2/lib`` of the flow (revision 0.1.3), and the flow, the
-views and the flat check read the kit's ``libs.ref`` (revision 0.1.4). Their
-delay tables agree, and their transition tables and some pin capacitances
-differ. Every timing step now reads the platform's copy, so that the flow
-repairs what sign-off judges. Synthesis and the equivalence check still read
+views and the flat check read the kit's ``libs.ref`` (revision 0.1.4). The
+averages of each cell's delay tables agree between them, while other tables
+and some pin capacitances differ. Every timing step now reads the
+platform's copy, so that the flow repairs what sign-off judges. Synthesis and the equivalence check still read
 the kit's copy, since their functions are the same.
 
 Slow edges on the strip
@@ -108,4 +108,5 @@ Open
   ``sg13g2_dlygate4sd3_1`` (0.63 ns at the slow corner) that the fast corner
   does not need at the end (+0.615 ns of hold in row a). The cause was not
   found.
-- The design is not timed against revision 0.1.4 of the cell Liberty.
+- The layouts were closed against revision 0.1.3 of the cell Liberty. Read
+  with revision 0.1.4 they miss flat timing (run 009).

@@ -88,5 +88,10 @@ Open
 - The BIST broadcast has no register stage or budget of its own. Placement
   put the BIST registers at the strip's east end, and the broadcast closes
   only as a repaired buffer tree (+0.200 ns into ``u_part0``).
-- The design is not timed against revision 0.1.4 of the kit's cell Liberty
-  (run 008).
+- After the runs, ``scripts/flat_timing.tcl`` was run once more on the same
+  layouts and extractions with the kit's own cell Liberty (revision 0.1.4)
+  in place of the platform's copy. It failed: setup -0.166 ns in ``func`` at
+  the slow corner, from ``g_border[2].u_east_queue.count[3]`` to
+  ``u_event_builder.write_data[3]``, and hold -0.035 ns at the fast corner,
+  to ``scan_out[74]``, in both modes. ``shift`` at the slow corner passed.
+  The miss stands on the pending list.
