@@ -37,6 +37,7 @@ a7       57 rows  R0, 60 um band          0.2     whole        +0.564, +0.126, -
 a7r      57 rows  R0, 60 um band          0.2     whole, ring  +0.609, +0.181, failed: 191% at (1670.4, 216.0)
 b1       59 rows  R0, 60 um band          0.2     whole, ring  +0.688, +0.354, -1.072 (TNS -1.46)
 b2       62 rows  R0, 80 um band          0.2     whole, ring  +0.747, +0.333, -0.271 (TNS -0.27)
+c1       47 rows  ends, pins south         0.2     whole, ring  -1.213, -1.872, failed: 175% at (288.0, 43.2)
 =======  =======  ======================  ======  ===========  ===========================================================
 
 In a1 and a4 the SRAMs face the south edge with six rows beneath them, and
@@ -62,7 +63,27 @@ goal) and 36.7% utilization in the strip against 52%. a7 routed clean
 without the ring (die 5647.68 by 1636.74 um), and its route was the smallest
 seen, but it was not kept: without the ring the top's wires may run along the
 partitions' edges within the fill's spacing, as run 004's DRC found for the
-first top, and a7 was not checked by DRC. The
-remaining way to the goal is to take the FIFO SRAMs out of the strip's middle,
-for example to its ends with a registered read path, which changes the
-architecture and was not tried.
+first top, and a7 was not checked by DRC. Taking
+the FIFO SRAMs out of the strip's middle, for example to its ends with a
+registered read path, was left as the remaining way to the goal. Attempt c1
+below placed them at the ends, and global route failed there too.
+
+Attempt c1 took the FIFO SRAMs out of the strip's middle to its two ends,
+under the west part of u_part0 and the east part of u_part3, facing south
+with 25 um of rows under them and pushed up to the partitions' halo, so
+that the strip's traffic between the partitions and the event builder no
+longer passes them. It ran with the flow of commit 5dd8cf0 on the partition
+of release 1.0. Global route ended with 1,352 gcell edges over their
+adjusted capacity and 66 with more wires than free tracks, up to 175% near
+(288.0, 43.2) on SRAM 0's pin edge, and 1,342 of the 1,863 congested gcells
+were vertical. Over an SRAM only TopMetal1 runs upright (3.28 um pitch),
+and the partitions' south pins above it must cross it there. The
+partition's 256 south pins span 115 to 1258 um of its 1387 um edge, with
+166 of them in its west 713 um (over SRAM 0 in c1) and 96 in its east
+713 um (over SRAM 1), and the east end, under fewer pins, had about 340
+congested gcells against 940 at the west end. No place in the strip is
+clear of those pins. The placement's worst path (-1.213 ns) was the core
+reset's recovery path to the FIFO's read pointers, and after the repairs at
+global route the worst was the read path from SRAM 0 to the FIFO's output
+word (-0.072 ns), so SRAMs at the ends would also need the registered read
+path that the attempt left out.
