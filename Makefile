@@ -76,12 +76,17 @@ endef
 $(eval $(call stages,hcl_part))
 $(eval $(call stages,hcl_top))
 
+# the top's routed repairs also read views timed with the kit's own cell Liberty
+KIT_VIEWS := $(PART)/hcl_part_slow_kit.lib $(PART)/hcl_part_fast_kit.lib
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(KIT_VIEWS)
+
 # partition
 synth-part: $(PART)/synth.v
 floorplan-part: $(PART)/1_floorplan.odb
 place-part: $(PART)/2_place.odb $(PART)/2_place.png
 route-part: $(PART)/6_final.def $(PART)/6_final.png
-views-part: $(PART)/hcl_part.lef $(PART)/hcl_part_clock_latency.txt $(PART)/hcl_part_slow.lib $(PART)/hcl_part_typ.lib $(PART)/hcl_part_fast.lib
+views-part: $(PART)/hcl_part.lef $(PART)/hcl_part_clock_latency.txt $(PART)/hcl_part_slow.lib $(PART)/hcl_part_typ.lib $(PART)/hcl_part_fast.lib \
+	$(KIT_VIEWS)
 gds-part: $(PART)/6_final.gds
 check-part: $(PART)/2_place.def $(STAMPS)/hcl_part_check
 	$(call check,hcl_part,2_place,check_floorplan)

@@ -1,5 +1,6 @@
 set design_db $::env(RESULTS)/5_route.odb
-set corners {slow fast}
+source [file dirname [info script]]/settings_$::env(LEVEL).tcl
+set corners [expr {[info exists routed_corners] ? $routed_corners : {slow fast}}]
 set ::clock_tree_built 1
 source [file dirname [info script]]/read.tcl
 set_propagated_clock [all_clocks]
@@ -26,8 +27,11 @@ if {[info exists routed_repair_rounds]} {
         detailed_placement
     }
     source tools/hooks/route_repair.tcl
+    # each round's rerouting moves wires that the round did not judge, so the next round reads them again
     if {[info exists eco_setup_margin]} {
-        source [file dirname [info script]]/eco.tcl
+        for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
+            source [file dirname [info script]]/eco.tcl
+        }
     }
     source [file dirname [info script]]/decap.tcl
     detailed_route -output_drc $results/5_route_drc.rpt -droute_end_iter 64 -verbose 1

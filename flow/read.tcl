@@ -20,6 +20,11 @@ set sram_libs {
 if {![info exists corners]} {
     set corners slow
 }
+# a corner named with _kit reads the kit's own cell Liberty, revision 0.1.4, and takes its sram view, wires and
+# partition view after its base corner; the top repairs against both revisions, since sign-off reads the older
+proc base_corner {corner} {
+    return [regsub {_kit$} $corner {}]
+}
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram_master.lef
@@ -31,8 +36,9 @@ if {[llength $corners] > 1} {
 }
 foreach corner $corners {
     set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    read_liberty {*}$scene $platform/lib/[dict get $cell_libs $corner].lib
-    read_liberty {*}$scene $kit/sg13g2_sram/lib/${sram_master}_[dict get $sram_libs $corner].lib
+    set cell_lib_dir [expr {$corner eq [base_corner $corner] ? "$platform/lib" : "$kit/sg13g2_stdcell/lib"}]
+    read_liberty {*}$scene $cell_lib_dir/[dict get $cell_libs [base_corner $corner]].lib
+    read_liberty {*}$scene $kit/sg13g2_sram/lib/${sram_master}_[dict get $sram_libs [base_corner $corner]].lib
     if {$level eq "hcl_top"} {
         read_liberty {*}$scene $::env(PART_RESULTS)/hcl_part_$corner.lib
     }
@@ -57,7 +63,7 @@ if {[llength $corners] == 1} {
     set rc_lines [split [read $rc_file] \n]
     close $rc_file
     foreach corner $corners {
-        set scale [dict get $rc_scale $corner]
+        set scale [dict get $rc_scale [base_corner $corner]]
         foreach line $rc_lines {
             if {![regexp {^set_(layer|wire)_rc\s} $line]} {
                 continue

@@ -6,7 +6,7 @@ proc read_scaled_spef {spef corners} {
     set text [read $spef_file]
     close $spef_file
     foreach corner $corners {
-        set scale [dict get $extraction_cap_scale $corner]
+        set scale [dict get $extraction_cap_scale [base_corner $corner]]
         set scaled [regsub {\*C_UNIT\s+1\s+PF} $text "*C_UNIT $scale PF"]
         if {$scaled eq $text && $scale != 1} {
             error "read_scaled_spef: no capacitance unit line in $spef"

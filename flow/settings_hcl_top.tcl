@@ -97,8 +97,13 @@ set part_clock_routed_growth 0.26
 set part_reset_margin 0.2
 set hold_uncertainty 0.05
 set sram_hold_margin 0.10
-set input_hold_margins {}
-set output_hold_margins {}
+# the partition keeps 0.15 ns of hold margin behind its matrix inputs, so the top's repairs give those paths back
+# their own margin, which cost them up to 0.7 ns of setup in delay cells at the slow corner
+set input_hold_margins {{mx_valid[*] mx_hit[*]} -0.10}
+# flat timing takes the scan outputs' budget at the register nearest the mean arrival of both levels' registers,
+# and read their hold about 0.19 ns tighter than the top does, so the top's chain outputs keep that margin
+set top_chain_outputs [lmap chain [dict get $scan_chains clk] {string cat scan_out\[$chain\]}]
+set output_hold_margins [list $top_chain_outputs 0.30]
 
 # routing
 # the strip's horizontal tracks bind at the top, so its layers keep more of their capacity than the partition's
@@ -107,10 +112,18 @@ set block_antennas 1
 # the lanes and the bist bus cross the strip, and detailed routing's detours cost them up to 0.25 ns over the
 # global route, so the top is repaired again on its extracted wires
 set routed_repair_rounds 3
+# the routed repairs also read the kit's own cell Liberty, a later revision than sign-off's, whose data paths
+# ran about 3% slower; the first corner gives the summary's setup and the last its hold
+set routed_corners {slow slow_kit fast_kit fast}
 set routed_setup_margin 0.35
 set routed_hold_margin 0.10
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set eco_rounds 2
+# the tree stage sets the partitions' clocks late by the growth above, so its hold repair pads paths into them
+# for skew that routing takes back; the eco swaps such delay cells for buffers where setup is short
+set hold_cell_setup_limit 0.40
+set hold_cell_swap sg13g2_buf_1
 set antenna_margin 30
 set decap_share 0.06
 set decap_floor 0.05
