@@ -8,7 +8,7 @@ TOP_NETLISTS := $(PART)/6_final.v $(TOP)/6_final.v
 include tools/sim.mk
 include tools/analysis.mk
 
-FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast func-slow_kit func-fast_kit shift-slow_kit shift-fast_kit
 OWN_CHECKS := check-scan-part check-scan-top check-reset-part check-reset-top check-bist \
 	$(addprefix check-flat-timing-,$(FLAT_RUNS)) check-ir check-layout-part check-layout-top check-metal-density
 
@@ -54,7 +54,7 @@ check-bist:
 # a sign-off run's extraction is read where that run judged this very layout (its exported DEF has the level's
 # lines, in any order, header lines aside), else the flow's; file dates can't tell, since a rebuild rewrites
 # identical files
-signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+signoff_corner = $(if $(filter slow%,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 layout_digest = $(shell grep -v -e '^\#' -e 'generated-by' $(1) 2>/dev/null | LC_ALL=C sort | md5sum | cut -d' ' -f1)
 same_layout = $(and $(wildcard $(1)),$(wildcard $(2)),$(filter $(call layout_digest,$(1)),$(call layout_digest,$(2))))
 parasitics = $(if $(and $(wildcard $(1)/parasitics/$(3).spef),$(call same_layout,$(1)/layout/final.def,$(2)/6_final.def)),$(1)/parasitics/$(3).spef,$(2)/6_final.spef)

@@ -27,8 +27,11 @@ set sram_libs {
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram_master.lef
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/[dict get $cell_libs $corner].lib
-read_liberty $kit/sg13g2_sram/lib/${sram_master}_[dict get $sram_libs $corner].lib
+# a corner named with _kit reads the kit's own cell Liberty, a later revision than sign-off's
+set base_corner [regsub {_kit$} $corner {}]
+set cell_lib_dir [expr {$corner eq $base_corner ? "$::env(FLOW_HOME)/platforms/ihp-sg13g2/lib" : "$kit/sg13g2_stdcell/lib"}]
+read_liberty $cell_lib_dir/[dict get $cell_libs $base_corner].lib
+read_liberty $kit/sg13g2_sram/lib/${sram_master}_[dict get $sram_libs $base_corner].lib
 
 # the partition enters as its netlist, not as its timing view, so paths run through it
 read_verilog $part_netlist
