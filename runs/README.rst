@@ -28,4 +28,7 @@ hcl_part  b8291ea  sign-off       +0.327    0         +0.070     0         not r
 hcl_top   b8291ea  sign-off       +0.071    0         +0.139     0         not run  566,398          008-levels-timing.rst
 hcl_part  b8291ea  release        +0.327    0         +0.070     0         0        812,349          009-release.rst
 hcl_top   b8291ea  release        +0.071    0         +0.139     0         0        566,398          009-release.rst
+hcl_top   5dd8cf0  global route   -0.072    -0.072    +0.085     1,919     n/a      not read         006-top-floorplan.rst
+hcl_part  807352e  sign-off       +0.327    0         +0.070     0         0        812,349          010-kit-liberty.rst
+hcl_top   807352e  sign-off       +0.193    0         +0.086     0         0        563,683          010-kit-liberty.rst
 ========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
