@@ -182,25 +182,25 @@ specification's section Power.
 The static drop below was read by the sign-off command with the power of
 the testbench's ``workload`` run, in which all sixteen matrix ports burst
 and the output runs at full rate. The density is that of the merged GDS of
-the top against the kit's global windows. Both come from release 1.0 (run
-009).
+the top against the kit's global windows. Both come from run 010, whose
+partition equals that of release 1.0.
 
 ==========================  ============  ============  ================
 Figure                      ``hcl_part``  ``hcl_top``   Both levels
 ==========================  ============  ============  ================
-Power                       32.7 mW       166.1 mW
-Static drop at peak         0.049%        0.587%        0.636%
-Static drop at 1.25 x peak  0.061%        0.734%        0.795% (max 2%)
+Power                       32.7 mW       166.0 mW
+Static drop at peak         0.049%        0.588%        0.637%
+Static drop at 1.25 x peak  0.061%        0.734%        0.796% (max 2%)
 ==========================  ============  ============  ================
 
 ==========  =======  ============
 Layer       Density  Window
 ==========  =======  ============
-Metal1      36.5%    35% to 60%
+Metal1      36.4%    35% to 60%
 Metal2      38.5%    35% to 60%
 Metal3      39.5%    35% to 60%
 Metal4      49.5%    35% to 60%
-Metal5      48.9%    35% to 60%
+Metal5      48.8%    35% to 60%
 TopMetal1   37.9%    25% to 70%
 TopMetal2   39.7%    25% to 70%
 ==========  =======  ============
@@ -292,7 +292,8 @@ tie_nets     ``pin=net`` for every pin on a tie net, the nets to cut
 The grid pitch is the widest gap from a group's centre to that of its
 nearest neighbour, along x or y. The farthest logic cell is measured from
 its centre to the nearest group centre. The summary, as the script printed
-it from the release build of run 009 (flow commit b8291ea):
+it from the build of run 010 (commit 807352e), whose partition equals that of
+release 1.0:
 
 ::
 
@@ -301,17 +302,18 @@ it from the release build of run 009 (flow commit b8291ea):
     hcl_part: farthest of 46,186 logic cells 140.1 um from a group (rebuffer1163)
     hcl_part: every spare input but the flops' clock is on a tie net
     hcl_top: 96 groups of 9 spare cells and 9 tie cells, 1728 cells in all
-    hcl_top: grid pitch 176.2 um, widest gap from a group to its nearest
-    hcl_top: farthest of 27,845 logic cells 138.8 um from a group (load_slew10373)
+    hcl_top: grid pitch 176.4 um, widest gap from a group to its nearest
+    hcl_top: farthest of 27,429 logic cells 138.8 um from a group (load_slew10373)
     hcl_top: every spare input but the flops' clock is on a tie net
 
 Not signed off
 --------------
 
-The partition passes the sign-off command, in its whole run and in its
-release run. The top does not: its whole run is open on the die area goal
-alone, and its release run, which allows nothing open, fails on that goal
-alone. The runs are those of release 1.0 (run 009).
+The partition passes the sign-off command, in its whole run of run 010 and in
+its whole and release runs of release 1.0 (run 009), on the same layout. The
+top does not. Its whole run of run 010 is open on the die area goal alone,
+and the release run of release 1.0, which allows nothing open, failed on that
+goal alone.
 
 =================================  ===========================  =============================================
 Item                               Figure                       Cause
@@ -324,15 +326,15 @@ Top utilization at the floorplan   36.7%, planned 52%           the same band
 
 Other limits of the hand-off, outside what the sign-off command judges:
 
-- Flat timing across both levels passes with +0.039 ns of setup and +0.007
-  ns of hold, the latter at the fast corner on a scan output.
-- Timing was read with the flow's platform copy of the cell Liberty
-  (revision 0.1.3), which the sign-off command reads. Read with the kit's
-  own copy, revision 0.1.4, flat timing misses by 0.166 ns of setup at the
-  slow corner and 0.035 ns of hold at the fast corner.
+- Flat timing across both levels passes with +0.052 ns of setup and +0.070
+  ns of hold.
+- The sign-off command reads the flow's platform copy of the cell Liberty
+  (revision 0.1.3). The top's routed repairs also read the kit's own copy,
+  revision 0.1.4, and flat timing read with it misses by 0.052 ns of setup
+  at the slow corner on one matrix input, with hold met.
 - The BIST broadcast has no register stage near the partitions and the
   FIFO SRAMs. It meets its 3.5 ns budget into each partition as a repaired
-  buffer tree, with +0.200 ns at worst.
+  buffer tree, with +0.195 ns at worst.
 - The flow holds ``rst_n`` to the partitions' pins to the period less the
   partition's clock latency, a target that the delivered constraints do not
   carry, because the partition's timing view cannot express it. The

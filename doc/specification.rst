@@ -121,9 +121,11 @@ and fast (1.32 V, -40 C), with one extraction whose capacitance is scaled by
 1.12 at the slow corner and 0.88 at the fast one. Every timing step reads the
 cell Liberty that sign-off reads, the layout flow's platform copy (revision
 0.1.3). The kit's own copy (revision 0.1.4) differs in some tables and pin
-capacitances, and one top path read 0.2 ns slower with it (run 008). The
-layouts are closed against revision 0.1.3, and read with revision 0.1.4
-their flat timing misses (run 009).
+capacitances, and its data paths are about 3% slower (run 010). The top's
+routed repairs therefore load the kit's slow and fast corners beside
+sign-off's, with partition views written for them. Flat timing with
+revision 0.1.4 still misses by 0.052 ns of setup on one matrix input
+(run 010).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -172,6 +174,14 @@ in the reset's favour. The top's repairs therefore hold ``rst_n`` to the
 partitions' pins to the period less that latency and 0.2 ns. Flat timing
 across both levels, with the levels' netlists and sign-off's extractions, is
 the figure that judges the result.
+
+Flat timing reads the port budgets at the register nearest the mean arrival
+of both levels' registers, which lies about 0.14 ns later than the top's own
+at the slow corner and 0.12 ns later at the fast one (run 010). The flow
+therefore holds the top's own scan chain outputs to 0.30 ns of hold. The
+matrix inputs get no hold margin of the top's own, because the partition
+keeps 0.15 ns behind them, and the top's delay cells there had cost up to
+0.7 ns of setup.
 
 Resets
 ~~~~~~
@@ -427,37 +437,39 @@ decap                             0        0    7,563
 macros                            4        4        4
 ========================  =========  =======  =======
 
-Top, read from the same build's ``build/hcl_top/2_place.def`` and
-``build/hcl_top/6_final.def``:
+Top, read from ``build/hcl_top/2_place.def`` and ``build/hcl_top/6_final.def``
+of the build of run 010 (commit 807352e), whose partition equals the one
+above:
 
 ========================  =========  =======  =======
 Class                     synthesis  2_place  6_final
 ========================  =========  =======  =======
-antenna diodes                    0        0    1,439
+antenna diodes                    0        0    1,430
 spares                            0        0    1,728
-from synthesis               17,725   17,078   16,967
-hold delay cells                  0        1    1,490
-port buffers                      0      604      513
+from synthesis               17,725   17,078   16,920
+hold delay cells                  0        1    1,031
+port buffers                      0      604      563
 clock tree                        0        0      943
 tie cells                         0      404      413
-repeaters and rebuffers           0    6,912    7,911
-logic remapped by repair          0        1       12
+repeaters and rebuffers           0    6,912    7,952
+logic remapped by repair          0        1       11
 unclassified                      0        0       11
-total cells                  17,725   25,000   31,427
-filler                            0        0   48,445
-decap                             0        0    5,897
+total cells                  17,725   25,000   31,002
+filler                            0        0   49,660
+decap                             0        0    5,899
 macros                            6        6        6
 ========================  =========  =======  =======
 
 At the top the repeaters are the largest class, and rose from 4,697 in run
-007 to 7,911. Holding the top's data nets to 0.6 ns of slew alone took the
+007 to 7,952. Holding the top's data nets to 0.6 ns of slew alone took the
 top from 29,253 to 30,663 cells in run 008. The repeaters were not broken
 down by net. The antenna diodes
 come next: one stands beside each partition input and each gate that a
 partition drives, since the partition's abstract carries no antenna values.
 The hold delay cells fell from 1,874 in run 007 to 1,490 once the partitions'
-clocks were aligned on sign-off's library and extraction, and were not
-broken down by path either.
+clocks were aligned on sign-off's library and extraction (run 009). They
+were 1,031 in run 010, whose flow adds no hold margin of the top's own on the
+matrix inputs, and were not broken down by path either.
 
 The breakdown below was read from run 007's partition (commit 2f48a26),
 which had 48,883 cells against the 48,440 above.
