@@ -179,9 +179,11 @@ Flat timing reads the port budgets at the register nearest the mean arrival
 of both levels' registers, which lies about 0.14 ns later than the top's own
 at the slow corner and 0.12 ns later at the fast one (run 010). The flow
 therefore holds the top's own scan chain outputs to 0.30 ns of hold. The
-matrix inputs get no hold margin of the top's own, because the partition
-keeps 0.15 ns behind them, and the top's delay cells there had cost up to
-0.7 ns of setup.
+flow's hold repairs read the matrix inputs 0.10 ns later than the
+constraints do, because the partition keeps 0.15 ns of hold margin behind
+them, and the top's delay cells there had cost up to 0.7 ns of setup. The
+delivered constraints are unchanged, and sign-off reads the top's hold
+against them (+0.086 ns at worst in run 010).
 
 Resets
 ~~~~~~
