@@ -95,10 +95,10 @@ signoff-top    ``SIGNOFF OPEN hcl_top (not signed off): 29 passed; open: goals; 
 own-checks     ``own checks: failed: check-flat-timing-func-slow_kit``
 =============  ======================================================================================
 
-The clone had no lock folder beside it when the partition's run started, so
-that run left the lock comparison out. One was put beside it before the
-top's run, whose lock check passed, and ``signoff run --only lock`` on the
-partition of the same checkout passed too. The partition's layout equals
+The partition's run found no locked limits to compare, so its lock check
+was not applicable. The top's run, started later, compared them and passed
+its lock check, and ``signoff run --only lock`` on the partition of the same
+checkout passed too. The partition's layout equals
 that of release 1.0 by content, and its recorded figures are unchanged. The
 lines are in ``runs/signoff/010-hcl_part-summary.txt``,
 ``runs/signoff/010-hcl_top-summary.txt`` and
@@ -130,5 +130,5 @@ slack behind it, less than its own 0.250 ns, while setup there reads
 The miss stays in ``signoff/pending`` as ``own_flat_timing_kit_liberty``.
 
 Not tried: taking flat timing's budget reference from the top's registers
-alone, which the sign-off command's constraint helper decides, and a smaller
+alone, which the sign-off command's own SDC procedure decides, and a smaller
 delay cell in that place.
