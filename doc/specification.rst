@@ -181,9 +181,11 @@ at the slow corner and 0.12 ns later at the fast one (run 010). The flow
 therefore holds the top's own scan chain outputs to 0.30 ns of hold. The
 flow's hold repairs read the matrix inputs 0.10 ns later than the
 constraints do, because the partition keeps 0.15 ns of hold margin behind
-them, and the top's delay cells there had cost up to 0.7 ns of setup. The
+them, and the top's delay cells there had cost up to 0.7 ns of setup. Where a
+stage's hold margin is 0.05 ns (the clock tree and the ECO), its repair can
+thus leave a matrix input down to -0.05 ns against the constraints. The
 delivered constraints are unchanged, and sign-off reads the top's hold
-against them (+0.086 ns at worst in run 010).
+against them (+0.086 ns at worst over the whole top in run 010).
 
 Resets
 ~~~~~~

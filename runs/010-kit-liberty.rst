@@ -31,12 +31,14 @@ counters, were the worst in flat timing with both revisions.
 
 Flat timing reads the port budgets at the register nearest the mean clock
 arrival of both levels' registers, while the top, whose partitions are
-macros, takes its own registers' mean. On ``scan_out[74]`` at the fast
-corner flat timing took a register inside ``u_part0`` at 1.792 ns, and the
-top took one of its own at 1.677 ns, so the top read +0.201 ns of hold where
-flat timing read -0.033 ns. At the slow corner flat timing's reference lies
-about 0.14 ns later than the top's, which takes that much from the matrix
-inputs' setup.
+macros, takes its own registers' mean. On the layout of trial k1 below, at
+the fast corner with sign-off's Liberty, the top read +0.201 ns of hold on
+``scan_out[74]``, where flat timing's worst hold was +0.010 ns and its
+reference was a register inside ``u_part0``. On run 010's layout the
+reference's clock arrives at 3.916 ns in flat timing and 3.776 ns at the top
+at the slow corner, and at 1.785 and 1.670 ns at the fast one, so flat
+timing gives the matrix inputs 0.14 ns less setup and the outputs about
+0.12 ns less hold.
 
 Trials
 ------
@@ -115,6 +117,11 @@ Hold delay cells                       1,490                1,031
 Power (power workload)                 166.1 mW             166.0 mW
 Static IR drop at peak                 0.587%               0.588%
 =====================================  ===================  ===================
+
+The BIST broadcast's worst setup into a partition pin, read in a router
+session with the flow's libraries and sign-off's slow extraction of this
+layout, is +0.195 ns at ``u_part0/bist_addr[0]`` (+0.201 ns at
+``u_part0/bist_wdata[13]`` on release 1.0, read the same way).
 
 Every other own check passed: both scan flushes, both reset checks, the
 BIST clean and with a stuck cell, the IR sum (0.796%), the layout figures
