@@ -82,6 +82,11 @@ for name in layers.split():
     elif name in BLOCK_LAYERS:
         outside = block_outlines
     reach = um(max([distance] + [d for _, _, d in keepouts + edges]) + 1.0)
+    # metal fill keeps its distance to drawn metal from the outline too, so that a wire of the level above may
+    # run along the outside of the cell's edge
+    inside = pya.Region(die)
+    if name not in DEVICE_LAYERS:
+        inside = pya.Region(die.enlarged(-um(distance), -um(distance)))
     placed = 0
     y = die.bottom
     while y < die.top:
@@ -89,7 +94,7 @@ for name in layers.split():
         while x < die.right:
             tile = pya.Box(x, y, min(x + um(TILE), die.right), min(y + um(TILE), die.top))
             x += um(TILE)
-            room = pya.Region(tile) - outside
+            room = (pya.Region(tile) & inside) - outside
             if room.is_empty():
                 continue
             near = room.bbox().enlarged(reach, reach)
