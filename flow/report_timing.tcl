@@ -24,6 +24,13 @@ if {[info exists ::clock_tree_built]} {
         report_clock_latency -corner $corner -digits 3 >> $report_file
     }
 }
+
+# hold against the delivered constraints alone, without the repair targets; the stage's session ends here
+if {[info exists ::clock_tree_built]} {
+    read_sdc constraints/$level.sdc
+    set_propagated_clock [all_clocks]
+    append line [format "\nhold_sdc_wns_ns %.3f" [sta::worst_slack {*}$scene_hold -min]]
+}
 puts $summary $line
 close $summary
 puts "$stage: [string map {\n ", "} $line]"
