@@ -13,21 +13,29 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# delay cells with hold to spare on paths short of setup; the swap costs at most the delay cell's own fast
-# delay in hold, and the hold repair below puts back what it must
-set swap_master [lindex [get_lib_cells */$hold_cell_swap] 0]
+# delay cells with hold to spare on paths short of setup; each takes the smallest of the lighter cells that
+# keeps its hold margin at every corner loaded, and stays as it was where none does
+set lighter_masters [lmap name $hold_cell_swaps {lindex [get_lib_cells */$name] 0}]
 set swapped 0
 foreach cell [get_cells -filter "ref_name =~ sg13g2_dlygate*"] {
     set output [get_pins -of_objects $cell -filter "direction == output"]
-    set input [get_pins -of_objects $cell -filter "direction == input"]
-    set cell_delay [expr {[get_property $output arrival_min_fall] - [get_property $input arrival_min_fall]}]
-    if {[get_property $output slack_max] < $hold_cell_setup_limit \
-            && [get_property $output slack_min] > $cell_delay + $eco_hold_margin} {
-        replace_cell $cell $swap_master
-        incr swapped
+    if {[get_property $output slack_max] >= $hold_cell_setup_limit} {
+        continue
+    }
+    set original [lindex [get_lib_cells */[get_property $cell ref_name]] 0]
+    foreach master $lighter_masters {
+        if {[get_property $master name] eq [get_property $original name]} {
+            break
+        }
+        replace_cell $cell $master
+        if {[get_property $output slack_min] >= $eco_hold_margin} {
+            incr swapped
+            break
+        }
+        replace_cell $cell $original
     }
 }
-puts "eco round $eco_round: $swapped delay cells swapped for $hold_cell_swap"
+puts "eco round $eco_round: $swapped delay cells swapped for lighter cells"
 
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -121,9 +121,9 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_rounds 2
 # the tree stage sets the partitions' clocks late by the growth above, so its hold repair pads paths into them
-# for skew that routing takes back; the eco swaps such delay cells for buffers where setup is short
+# for skew that routing takes back; the eco swaps such delay cells for lighter ones where setup is short
 set hold_cell_setup_limit 0.40
-set hold_cell_swap sg13g2_buf_1
+set hold_cell_swaps {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set antenna_margin 30
 set decap_share 0.06
 set decap_floor 0.05
