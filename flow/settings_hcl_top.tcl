@@ -97,9 +97,7 @@ set part_clock_routed_growth 0.26
 set part_reset_margin 0.2
 set hold_uncertainty 0.05
 set sram_hold_margin 0.10
-# the partition keeps 0.15 ns of hold margin behind its matrix inputs, so the top's hold repairs read them 0.10 ns
-# later than the sdc; the top's own margin there cost up to 0.7 ns of setup in delay cells at the slow corner
-set input_hold_margins {{mx_valid[*] mx_hit[*]} -0.10}
+set input_hold_margins {}
 # flat timing takes the scan outputs' budget at the register nearest the mean arrival of both levels' registers,
 # and read their hold about 0.19 ns tighter than the top does, so the top's chain outputs keep that margin
 set top_chain_outputs [lmap chain [dict get $scan_chains clk] {string cat scan_out\[$chain\]}]
