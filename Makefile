@@ -134,6 +134,21 @@ $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(PART)/hcl_part.lef $(PART)/hcl_part_clo
 $(TOP)/2_place.odb $(TOP)/2_place.def &: $(TOP)/1_floorplan.odb $(STAMPS)/hcl_top_place
 	$(call layout,hcl_top,place)
 
+# the top's own abstract and timing views, for the chip, one corner a session
+$(eval $(call stamp_rule,hcl_top_views,$(call level_flow,hcl_top) $(COMMON_FLOW) flow/views_top.tcl \
+	flow/read_top_view.tcl flow/scaled_spef.tcl flow/abstract_obstructions.tcl flow/cut_window.tcl))
+TOP_VIEWS := $(TOP)/hcl_top.lef $(TOP)/hcl_top_slow.lib $(TOP)/hcl_top_typ.lib $(TOP)/hcl_top_fast.lib
+.PHONY: views-top
+views-top: $(TOP_VIEWS)
+
+$(TOP)/hcl_top_slow.lib $(TOP)/hcl_top.lef &: $(TOP)/6_final.odb $(TOP)/6_final.spef $(PART)/hcl_part_slow.lib \
+		$(STAMPS)/hcl_top_views
+	CORNER=slow $(call layout,hcl_top,views_top,views_slow)
+
+$(TOP)/hcl_top_typ.lib $(TOP)/hcl_top_fast.lib: $(TOP)/hcl_top_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef \
+		$(PART)/hcl_part_%.lib $(STAMPS)/hcl_top_views
+	CORNER=$* $(call layout,hcl_top,views_top,views_$*)
+
 # gds: the kit's cells and srams by KLayout, and at the top the partition's gds and fill
 CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(KIT)/sg13g2_sram/lef/$(SRAM).lef
