@@ -138,7 +138,7 @@ $(TOP)/2_place.odb $(TOP)/2_place.def &: $(TOP)/1_floorplan.odb $(STAMPS)/hcl_to
 $(eval $(call stamp_rule,hcl_top_views,$(call level_flow,hcl_top) $(COMMON_FLOW) flow/views_top.tcl \
 	flow/read_top_view.tcl flow/scaled_spef.tcl flow/abstract_obstructions.tcl flow/cut_window.tcl))
 TOP_VIEWS := $(TOP)/hcl_top.lef $(TOP)/hcl_top_slow.lib $(TOP)/hcl_top_typ.lib $(TOP)/hcl_top_fast.lib
-.PHONY: views-top
+.PHONY: views-top check-views-top
 views-top: $(TOP_VIEWS)
 
 $(TOP)/hcl_top_slow.lib $(TOP)/hcl_top.lef &: $(TOP)/6_final.odb $(TOP)/6_final.spef $(PART)/hcl_part_slow.lib \
@@ -148,6 +148,15 @@ $(TOP)/hcl_top_slow.lib $(TOP)/hcl_top.lef &: $(TOP)/6_final.odb $(TOP)/6_final.
 $(TOP)/hcl_top_typ.lib $(TOP)/hcl_top_fast.lib: $(TOP)/hcl_top_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef \
 		$(PART)/hcl_part_%.lib $(STAMPS)/hcl_top_views
 	CORNER=$* $(call layout,hcl_top,views_top,views_$*)
+
+# the views against the top's DEF and netlist, and against its own timing of a few ports at each corner
+check-views-top:
+	$(foreach corner,slow typ fast,@$(call layout_script,views_top_$(corner),port_timing,LEVEL=hcl_top RESULTS=$(TOP) \
+		PART_RESULTS=$(PART) CORNER=$(corner) REPORT=$(CHECKS)/views_top_$(corner).tsv,port timing)$(newline))
+	@$(PYTHON_EXE) scripts/check_views.py --lef $(TOP)/hcl_top.lef --def $(TOP)/6_final.def --netlist $(TOP)/6_final.v \
+		--module hcl_top $(foreach corner,slow typ fast,--liberty $(corner)=$(TOP)/hcl_top_$(corner).lib \
+		--timing $(corner)=$(CHECKS)/views_top_$(corner).tsv) > $(CHECKS)/views_top.log; \
+		status=$$?; cat $(CHECKS)/views_top.log; exit $$status
 
 # gds: the kit's cells and srams by KLayout, and at the top the partition's gds and fill
 CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
