@@ -52,12 +52,18 @@ release-top:
 HANDOFF_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(BUILD)/signoff/$(level)/parasitics/$(corner).spef))
 HANDOFF_INPUTS := $(TOP)/6_final_merged.gds $(PART)/6_final.gds $(PART)/hcl_part.lef \
-	$(foreach corner,slow typ fast,$(PART)/hcl_part_$(corner).lib) \
+	$(foreach corner,slow typ fast,$(PART)/hcl_part_$(corner).lib) $(TOP_VIEWS) \
 	$(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/6_final.odb) $(HANDOFF_SPEFS)
+# each check's log with the files that it read, which must be older than the log
+HANDOFF_CHECKS := $(CHECKS)/scan_part.log:$(PART_NETLIST) $(CHECKS)/scan_top.log:$(PART_NETLIST):$(TOP)/6_final.v \
+	$(CHECKS)/reset_part.log:$(PART_NETLIST) $(CHECKS)/reset_top.log:$(PART_NETLIST):$(TOP)/6_final.v \
+	$(CHECKS)/bist_top.log:$(PART_NETLIST):$(TOP)/6_final.v $(CHECKS)/bist_top_fault.log:$(PART_NETLIST):$(TOP)/6_final.v \
+	$(CHECKS)/views_top.log:$(TOP)/hcl_top.lef:$(TOP)/hcl_top_slow.lib:$(TOP)/hcl_top_typ.lib:$(TOP)/hcl_top_fast.lib:$(TOP)/6_final.def
 # every stage that the handoff reads from, with what it built last
 HANDOFF_STAMPS := $(foreach level,$(HANDOFF_LEVELS),$(foreach stage,synth floorplan place cts grt route final,\
 	--stamp $(STAMPS)/$(level)_$(stage)=$(BUILD)/$(level)/6_final.odb)) \
-	--stamp $(STAMPS)/hcl_part_views=$(PART)/hcl_part_slow.lib --stamp $(STAMPS)/stream=$(TOP)/6_final.gds \
+	--stamp $(STAMPS)/hcl_part_views=$(PART)/hcl_part_slow.lib --stamp $(STAMPS)/hcl_top_views=$(TOP)/hcl_top_slow.lib \
+	--stamp $(STAMPS)/stream=$(TOP)/6_final.gds \
 	--stamp $(STAMPS)/fill=$(TOP)/6_final_merged.gds
 
 # $(call handoff_layout,LEVEL,SCRIPT,LOG,ENVIRONMENT)
@@ -65,9 +71,10 @@ handoff_layout = LEVEL=$(1) RESULTS=$(BUILD)/$(1) PART_RESULTS=$(PART) $(4) \
 	$(LAYOUT) -threads $(THREADS) -exit flow/$(2).tcl > $(RELEASE_LOGS)/$(3).log 2>&1 \
 	|| { tail -20 $(RELEASE_LOGS)/$(3).log; echo "handoff: FAIL, flow/$(2).tcl on $(1)"; exit 1; }
 
-# never starts a build: it packs what the last runs left, and fails on any missing piece and on an extraction
-# from a sign-off run that judged another layout than the level's (its exported DEF compared by content, lines
-# in any order, header lines aside, since a rebuild rewrites identical files)
+# never starts a build or a check: it packs what the last runs left, and fails on any missing piece, on a check
+# that did not pass or is older than what it read, and on an extraction from a sign-off run that judged another
+# layout than the level's (its exported DEF compared by content, lines in any order, header lines aside, since a
+# rebuild rewrites identical files)
 handoff:
 	@missing=0; \
 	for file in $(HANDOFF_INPUTS); do \
@@ -82,10 +89,12 @@ handoff:
 	exit $$missing
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF) $(RELEASE_LOGS)
+	@$(PYTHON_EXE) scripts/handoff_checks.py $(HANDOFF) $(HANDOFF_CHECKS)
 
 	cp $(TOP)/6_final_merged.gds $(HANDOFF)/hcl_top.gds
 	cp $(PART)/6_final.gds $(HANDOFF)/hcl_part.gds
 	cp $(PART)/hcl_part.lef $(PART)/hcl_part_slow.lib $(PART)/hcl_part_typ.lib $(PART)/hcl_part_fast.lib $(HANDOFF)/
+	cp $(TOP_VIEWS) $(HANDOFF)/
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 		cp $(BUILD)/signoff/$(level)/parasitics/$(corner).spef $(HANDOFF)/$(level)_$(corner).spef$(newline)))
 
