@@ -53,7 +53,8 @@ HANDOFF_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CO
 	$(BUILD)/signoff/$(level)/parasitics/$(corner).spef))
 HANDOFF_INPUTS := $(TOP)/6_final_merged.gds $(PART)/6_final.gds $(PART)/hcl_part.lef \
 	$(foreach corner,slow typ fast,$(PART)/hcl_part_$(corner).lib) $(TOP_VIEWS) \
-	$(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/6_final.odb) $(HANDOFF_SPEFS)
+	$(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.def \
+	$(BUILD)/signoff/$(level)/report.json) $(HANDOFF_SPEFS) $(CHECKS)/metal_density.txt
 # each check's log with the files that it read, which must be older than the log
 HANDOFF_CHECKS := $(CHECKS)/scan_part.log:$(PART_NETLIST) $(CHECKS)/scan_top.log:$(PART_NETLIST):$(TOP)/6_final.v \
 	$(CHECKS)/reset_part.log:$(PART_NETLIST) $(CHECKS)/reset_top.log:$(PART_NETLIST):$(TOP)/6_final.v \
@@ -103,6 +104,12 @@ handoff:
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 		@$(call handoff_layout,$(level),handoff_sdc,handoff_sdc_$(level)_$(mode),SIGNOFF_MODE=$(mode) \
 		SPEF=$(BUILD)/signoff/$(level)/parasitics/slow_1p08V_125C.spef SDC=$(HANDOFF)/$(level)_$(mode).sdc)$(newline)))
+
+	@$(PYTHON_EXE) scripts/spare_map.py $(HANDOFF)/spare_map.csv $(PART)/6_final.def $(TOP)/6_final.def \
+		--lef $(PART)/hcl_part.lef > $(RELEASE_LOGS)/handoff_spares.log; \
+		status=$$?; cat $(RELEASE_LOGS)/handoff_spares.log; exit $$status
+	@$(PYTHON_EXE) scripts/handoff_figures.py $(HANDOFF)/ir_density.csv $(foreach level,$(HANDOFF_LEVELS),\
+		--run $(level)=$(BUILD)/signoff/$(level)) --density $(CHECKS)/metal_density.txt --gds $(TOP)/6_final_merged.gds
 
 	@$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_STAMPS)
 
