@@ -1,4 +1,4 @@
-RELEASE_STEPS := signoff-part signoff-top own-checks
+RELEASE_STEPS := signoff-part signoff-top signoff-views own-checks
 RELEASE_LOGS := $(BUILD)/release
 SIGNOFF_CORES := 8
 HANDOFF := $(BUILD)/handoff
@@ -6,7 +6,7 @@ HANDOFF_LEVELS := hcl_part hcl_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: signoff signoff-part signoff-top release release-part release-top handoff
+.PHONY: signoff signoff-part signoff-top signoff-views release release-part release-top handoff
 
 # whole sign-off runs
 # every step runs even after one fails, so a single run gives the verdict of every level; a step without a
@@ -24,7 +24,7 @@ signoff:
 	failed=""; \
 	for step in $(RELEASE_STEPS); do \
 		status=$$(cat $(RELEASE_LOGS)/$$step.status); \
-		verdict=$$(grep -E '^(SIGNOFF [A-Z]+ |own checks: )' $(RELEASE_LOGS)/$$step.log | tail -1); \
+		verdict=$$(grep -E '^(SIGNOFF [A-Z]+ |own checks: |views: )' $(RELEASE_LOGS)/$$step.log | tail -1); \
 		echo "$$step: $${verdict:-no verdict (exit $$status), see $(RELEASE_LOGS)/$$step.log}"; \
 		if [ "$$status" != 0 ] || [ -z "$${verdict}$(dry_run)" ]; then failed="$$failed $$step"; fi; \
 	done; \
@@ -38,6 +38,10 @@ signoff-part: route-part views-part gds-part
 # the top reads the partition's views and gds as a macro
 signoff-top: route-top gds-top views-part gds-part
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/hcl_top.toml -D part=$(PART) --record --out $(BUILD)/signoff/hcl_top
+
+# the top's views for the chip, and their check, once the top is routed
+signoff-views: views-top
+	@$(MAKE) --no-print-directory check-views-top
 
 # release runs, after make signoff has written the record of the same layouts; an open item fails them
 release: release-part release-top
