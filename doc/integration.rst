@@ -5,7 +5,7 @@ Weyburn-HCL is placed on the readout chip as one hard block, ``hcl_top``,
 below the sensor matrix and above the serializer. This manual gives what is
 needed to place and connect it: its outline and pins, the timing its ports
 are budgeted for, its clocks, resets and test procedures, its supply taps,
-and the views it is delivered as. What the ports and registers do is
+and how it is built and delivered. What the ports and registers do is
 specified in the Interface specification, and the design itself in the
 Design specification.
 
@@ -228,17 +228,53 @@ channels between partitions hold no rows. The core lies 4.80 um inside the
 die at the west and east edges and 3.78 um at the north and south edges.
 The block asks for no keep-out outside its outline.
 
-Hand-off views
---------------
+Building and hand-off
+---------------------
 
-The delivery set is packed into ``build/handoff`` by ``make handoff`` from
-the databases that the last full build left, and the target builds nothing
-itself. The full build and the sign-off runs that it packs are made by
-``make signoff`` first, which takes several hours from the RTL::
+Both levels are built from the RTL by ``make`` into ``build/`` and are
+judged there by the sign-off command. Four targets test, build, judge and
+pack the delivery.
+
+``make ci`` is the test that CI runs. It runs the sign-off command's lock,
+design, testbench, coverage and mutant checks on both levels, the
+partition's flow through global placement with the floorplan and scan check,
+an equivalence check of the placed partition against its RTL, the sign-off
+command's early checks of both levels' constraints, the reference model's
+self-check and the testbench's probe runs. The steps run in lanes side by
+side, each step runs even when another has failed, and the target fails when
+any step fails.
+
+``make signoff`` brings both levels up to date through GDS, with the
+partition's views. It then runs the sign-off command whole on eight cores,
+first on the partition and then on the top with the partition from
+``build/hcl_part``, and last ``make own-checks``. Both sign-off runs write
+their figures to ``runs/signoff.csv``. Each of the three steps runs even when
+one before it has failed, and their output is kept in ``build/release/``.
+The target ends with the verdict of each step, which is the ``SIGNOFF`` line
+of each run and the last line of the own checks. It fails when a step fails
+or leaves no verdict. An ``OPEN`` verdict does not fail it, because every
+check that failed is then listed as pending. A rebuild from the RTL with both
+runs took 128 minutes in run 009 and 164 in run 010.
+
+``make release`` runs the sign-off command with its release bars on both
+levels. It must follow ``make signoff`` on the same layouts, because a
+release run compares its figures with the record in ``runs/signoff.csv``.
+An item on the pending list fails a release run.
+
+``make handoff`` packs the final databases of both levels into
+``build/handoff/`` and builds nothing itself, so it is run after
+``make signoff``::
 
     make signoff
     make handoff
     cd build/handoff && sha256sum -c MANIFEST.txt
+
+A missing input is named on a line of its own and fails ``make handoff``.
+A sign-off extraction older than the level's ``6_final.def`` fails it too,
+since that run judged an earlier layout.
+
+Hand-off views
+~~~~~~~~~~~~~~
 
 ==============================  ====================================================
 File                            Contents
@@ -254,11 +290,20 @@ File                            Contents
 ``MANIFEST.txt``                commit, notes and the sha256 of every file
 ==============================  ====================================================
 
-A missing input fails ``make handoff`` and is named on a line of its own.
-The manifest's header notes a checkout that differs from its commit and any
-stage built from older sources. The set holds no abstract or timing view of
-``hcl_top`` itself. The chip reads the top from its GDS and final netlist
-and times it flat with the extraction and constraints above.
+The extractions are copied as the sign-off runs wrote them. The netlists and
+constraints are written by the router from each level's ``6_final.odb``.
+Each SDC is written after the level has been read in its mode with the
+sign-off extraction at the slow corner, so it needs no ``SIGNOFF_MODE``
+variable. Its port delays name the register clock pin that stands for the
+mean clock arrival at that corner.
+
+The header of ``MANIFEST.txt`` notes a checkout that differs from the
+commit, and any stage whose stamp in ``build/stamps`` no longer matches the
+sources or is newer than the database built from it.
+
+The set holds no abstract or timing view of ``hcl_top`` itself. The chip
+reads the top from its GDS and final netlist and times it flat with the
+extraction and constraints above.
 
 Spare cells
 -----------
