@@ -21,6 +21,16 @@ ring input, ring clock and ring reset on the west edge and the ring output
 on the east edge. Every pin is a rectangle at the die edge, on Metal4 on the
 north and south edges and on Metal3 on the west and east edges.
 
+Each partition holds its region slices in a band along its north edge, with
+its four ring SRAMs stacked below them in the middle.
+
+.. figure:: images/hcl_part_layout.png
+   :width: 330
+   :alt: routed partition with its four ring SRAMs
+
+   The routed partition ``hcl_part`` of run 010, drawn by ``flow/image.tcl``
+   and reduced to half its size as run 011 records.
+
 .. include:: generated/pin_map.rst
 
 Both tables are written by ``scripts/pin_map.py`` from the top's pin places

@@ -171,3 +171,35 @@ the reasoning above.
 The extra bench does not count at a release, which counts the design's
 bench alone. To count there, the faulty run must replace the ``bist`` entry
 of the partition's design description, as the top's did.
+
+Partition picture
+-----------------
+
+The integration manual's picture of the routed partition,
+``doc/images/hcl_part_layout.png``, is ``build/hcl_part/6_final.png`` of run
+010 as ``flow/image.tcl`` drew it (660 by 660 pixels, 676 kB), reduced to
+330 by 330 pixels and 75 kB by this script with the KLayout Python module::
+
+    import sys
+
+    import klayout.lay as lay
+
+    source = lay.PixelBuffer.read_png(sys.argv[1])
+    width = source.width() // 2
+    height = source.height() // 2
+    target = lay.PixelBuffer(width, height)
+
+    # average each 2 by 2 block and keep 4 bits a channel, so that the noisy routing compresses
+    for y in range(height):
+        for x in range(width):
+            pixels = [source.pixel(2 * x + dx, 2 * y + dy) for dy in (0, 1) for dx in (0, 1)]
+            value = 0xff000000
+            for shift in (16, 8, 0):
+                value |= (sum((pixel >> shift) & 0xff for pixel in pixels) // 4 & 0xf0) << shift
+            target.set_pixel(x, y, value)
+
+    target.write_png(sys.argv[2])
+
+Saved as ``shrink.py``, it was run as::
+
+    $PYTHON_EXE shrink.py build/hcl_part/6_final.png doc/images/hcl_part_layout.png
