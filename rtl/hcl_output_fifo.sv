@@ -12,7 +12,6 @@ module hcl_output_fifo (
   input  logic        ser_ready,
 
   input  logic        bist_mode,
-  input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [7:0]  bist_addr,
@@ -25,8 +24,12 @@ module hcl_output_fifo (
   // SRAM pointers
   logic [7:0]  write_pointer;
   logic [7:0]  read_pointer;
+  logic        write_accept;
   logic        read_issue;
   logic [63:0] read_data;
+
+  // the BIST drives the SRAMs' functional ports, so writes are held in BIST mode as reads are
+  assign write_accept = write_valid && !bist_mode;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -34,27 +37,27 @@ module hcl_output_fifo (
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (write_valid) begin
+      if (write_accept) begin
         write_pointer <= write_pointer + 8'd1;
       end
       if (read_issue) begin
         read_pointer <= read_pointer + 8'd1;
       end
-      count <= count + 9'(write_valid) - 9'(read_issue);
+      count <= count + 9'(write_accept) - 9'(read_issue);
     end
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_sram
-    hcl_sram_2p u_sram (
+    hcl_sram_2p #(.PORT_BIST(1'b1)) u_sram (
       .clk         (clk),
-      .write_enable(write_valid),
+      .write_enable(write_accept),
       .write_addr  (write_pointer),
       .write_data  (write_data[32*half +: 32]),
       .read_enable (read_issue),
       .read_addr   (read_pointer),
       .read_data   (read_data[32*half +: 32]),
       .bist_mode   (bist_mode),
-      .bist_men    (bist_men),
+      .bist_men    (1'b0),
       .bist_wen    (bist_wen),
       .bist_ren    (bist_ren),
       .bist_addr   (bist_addr),

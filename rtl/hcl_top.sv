@@ -380,7 +380,6 @@ module hcl_top (
     .ser_data   (ser_data),
     .ser_ready  (ser_ready),
     .bist_mode  (bist_mode),
-    .bist_men   (bist_men),
     .bist_wen   (bist_wen),
     .bist_ren   (bist_ren),
     .bist_addr  (bist_addr),
