@@ -33,7 +33,7 @@ module hcl_bist_controller (
   } state_t;
 
   state_t     state;
-  logic [2:0] wait_count;
+  logic [3:0] wait_count;
   logic       done;
   logic [1:0] fifo_fail;
 
@@ -102,10 +102,11 @@ module hcl_bist_controller (
         end
 
         // Idle flags are ignored for the first cycles of the hold, because a
-        // port can still accept a hit in the cycle after bist_hold rises.
+        // port can still accept a hit in the cycle after bist_hold reaches it,
+        // and the hold and the idle flags each pass a register stage.
         STATE_DRAIN: begin
-          if (wait_count != 3'd7) begin
-            wait_count <= wait_count + 3'd1;
+          if (wait_count != 4'd9) begin
+            wait_count <= wait_count + 4'd1;
           end else if (all_idle) begin
             state <= STATE_ENTER;
             wait_count <= '0;
@@ -114,8 +115,8 @@ module hcl_bist_controller (
         end
 
         STATE_ENTER: begin
-          wait_count <= wait_count + 3'd1;
-          if (wait_count == 3'd3) begin
+          wait_count <= wait_count + 4'd1;
+          if (wait_count == 4'd3) begin
             state <= STATE_MARCH;
             background <= 1'b0;
             element <= '0;
@@ -145,10 +146,10 @@ module hcl_bist_controller (
           end
         end
 
-        // the last compare happens four cycles after the last read
+        // the last partition compare reaches part_fail seven cycles after the last read leaves
         STATE_FINISH: begin
-          wait_count <= wait_count + 3'd1;
-          if (wait_count == 3'd4) begin
+          wait_count <= wait_count + 4'd1;
+          if (wait_count == 4'd6) begin
             state <= STATE_CLEAR;
             bist_clear <= 1'b1;
           end
@@ -202,15 +203,35 @@ module hcl_bist_controller (
     end
   end
 
-  // the FIFO SRAMs are compared here, on the registered read data
+  // The FIFO SRAMs are compared here. Their read word comes back through the
+  // stage two cycles after bist_check, so the check and expected data wait too.
+  logic        fifo_check_delay;
+  logic        fifo_check;
+  logic [31:0] fifo_expect_delay;
+  logic [31:0] fifo_expect;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_check_delay <= 1'b0;
+      fifo_check <= 1'b0;
+      fifo_expect_delay <= '0;
+      fifo_expect <= '0;
+    end else begin
+      fifo_check_delay <= bist_check;
+      fifo_check <= fifo_check_delay;
+      fifo_expect_delay <= bist_expect;
+      fifo_expect <= fifo_expect_delay;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_fail <= '0;
     end else if (state == STATE_IDLE && start) begin
       fifo_fail <= '0;
-    end else if (bist_check) begin
-      fifo_fail[0] <= fifo_fail[0] || (read_word[31:0] != bist_expect);
-      fifo_fail[1] <= fifo_fail[1] || (read_word[63:32] != bist_expect);
+    end else if (fifo_check) begin
+      fifo_fail[0] <= fifo_fail[0] || (read_word[31:0] != fifo_expect);
+      fifo_fail[1] <= fifo_fail[1] || (read_word[63:32] != fifo_expect);
     end
   end
 

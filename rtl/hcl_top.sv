@@ -75,6 +75,19 @@ module hcl_top (
   logic [3:0]       part_idle;
   logic [3:0][3:0]  part_fail;
 
+  logic [3:0]       part_bist_hold;
+  logic [3:0]       part_bist_mode;
+  logic [3:0]       part_bist_men;
+  logic [3:0]       part_bist_wen;
+  logic [3:0]       part_bist_ren;
+  logic [3:0][7:0]  part_bist_addr;
+  logic [3:0][31:0] part_bist_wdata;
+  logic [3:0][31:0] part_bist_expect;
+  logic [3:0]       part_bist_check;
+  logic [3:0]       part_bist_clear;
+  logic [3:0]       part_bist_idle;
+  logic [3:0][3:0]  part_bist_fail;
+
   hcl_part u_part0 (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -102,18 +115,18 @@ module hcl_top (
     .edge_e_room (queue_room[0]),
     .ring_in     (west_ring_out),
     .ring_out    (part_ring_out[0]),
-    .bist_hold   (bist_hold),
-    .bist_mode   (bist_mode),
-    .bist_men    (bist_men),
-    .bist_wen    (bist_wen),
-    .bist_ren    (bist_ren),
-    .bist_addr   (bist_addr),
-    .bist_wdata  (bist_wdata),
-    .bist_expect (bist_expect),
-    .bist_check  (bist_check),
-    .bist_clear  (bist_clear),
-    .bist_idle   (part_idle[0]),
-    .bist_fail   (part_fail[0]),
+    .bist_hold   (part_bist_hold[0]),
+    .bist_mode   (part_bist_mode[0]),
+    .bist_men    (part_bist_men[0]),
+    .bist_wen    (part_bist_wen[0]),
+    .bist_ren    (part_bist_ren[0]),
+    .bist_addr   (part_bist_addr[0]),
+    .bist_wdata  (part_bist_wdata[0]),
+    .bist_expect (part_bist_expect[0]),
+    .bist_check  (part_bist_check[0]),
+    .bist_clear  (part_bist_clear[0]),
+    .bist_idle   (part_bist_idle[0]),
+    .bist_fail   (part_bist_fail[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[15:0]),
@@ -147,18 +160,18 @@ module hcl_top (
     .edge_e_room (queue_room[2]),
     .ring_in     (part_ring_out[0]),
     .ring_out    (part_ring_out[1]),
-    .bist_hold   (bist_hold),
-    .bist_mode   (bist_mode),
-    .bist_men    (bist_men),
-    .bist_wen    (bist_wen),
-    .bist_ren    (bist_ren),
-    .bist_addr   (bist_addr),
-    .bist_wdata  (bist_wdata),
-    .bist_expect (bist_expect),
-    .bist_check  (bist_check),
-    .bist_clear  (bist_clear),
-    .bist_idle   (part_idle[1]),
-    .bist_fail   (part_fail[1]),
+    .bist_hold   (part_bist_hold[1]),
+    .bist_mode   (part_bist_mode[1]),
+    .bist_men    (part_bist_men[1]),
+    .bist_wen    (part_bist_wen[1]),
+    .bist_ren    (part_bist_ren[1]),
+    .bist_addr   (part_bist_addr[1]),
+    .bist_wdata  (part_bist_wdata[1]),
+    .bist_expect (part_bist_expect[1]),
+    .bist_check  (part_bist_check[1]),
+    .bist_clear  (part_bist_clear[1]),
+    .bist_idle   (part_bist_idle[1]),
+    .bist_fail   (part_bist_fail[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[31:16]),
@@ -192,18 +205,18 @@ module hcl_top (
     .edge_e_room (queue_room[4]),
     .ring_in     (part_ring_out[1]),
     .ring_out    (part_ring_out[2]),
-    .bist_hold   (bist_hold),
-    .bist_mode   (bist_mode),
-    .bist_men    (bist_men),
-    .bist_wen    (bist_wen),
-    .bist_ren    (bist_ren),
-    .bist_addr   (bist_addr),
-    .bist_wdata  (bist_wdata),
-    .bist_expect (bist_expect),
-    .bist_check  (bist_check),
-    .bist_clear  (bist_clear),
-    .bist_idle   (part_idle[2]),
-    .bist_fail   (part_fail[2]),
+    .bist_hold   (part_bist_hold[2]),
+    .bist_mode   (part_bist_mode[2]),
+    .bist_men    (part_bist_men[2]),
+    .bist_wen    (part_bist_wen[2]),
+    .bist_ren    (part_bist_ren[2]),
+    .bist_addr   (part_bist_addr[2]),
+    .bist_wdata  (part_bist_wdata[2]),
+    .bist_expect (part_bist_expect[2]),
+    .bist_check  (part_bist_check[2]),
+    .bist_clear  (part_bist_clear[2]),
+    .bist_idle   (part_bist_idle[2]),
+    .bist_fail   (part_bist_fail[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[47:32]),
@@ -237,18 +250,18 @@ module hcl_top (
     .edge_e_room (1'b1),
     .ring_in     (part_ring_out[2]),
     .ring_out    (part_ring_out[3]),
-    .bist_hold   (bist_hold),
-    .bist_mode   (bist_mode),
-    .bist_men    (bist_men),
-    .bist_wen    (bist_wen),
-    .bist_ren    (bist_ren),
-    .bist_addr   (bist_addr),
-    .bist_wdata  (bist_wdata),
-    .bist_expect (bist_expect),
-    .bist_check  (bist_check),
-    .bist_clear  (bist_clear),
-    .bist_idle   (part_idle[3]),
-    .bist_fail   (part_fail[3]),
+    .bist_hold   (part_bist_hold[3]),
+    .bist_mode   (part_bist_mode[3]),
+    .bist_men    (part_bist_men[3]),
+    .bist_wen    (part_bist_wen[3]),
+    .bist_ren    (part_bist_ren[3]),
+    .bist_addr   (part_bist_addr[3]),
+    .bist_wdata  (part_bist_wdata[3]),
+    .bist_expect (part_bist_expect[3]),
+    .bist_check  (part_bist_check[3]),
+    .bist_clear  (part_bist_clear[3]),
+    .bist_idle   (part_bist_idle[3]),
+    .bist_fail   (part_bist_fail[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[63:48]),
@@ -350,6 +363,11 @@ module hcl_top (
   logic [63:0] fifo_data;
   logic [63:0] fifo_read_word;
   logic        fifo_empty;
+  logic        fifo_bist_mode;
+  logic        fifo_bist_wen;
+  logic        fifo_bist_ren;
+  logic [7:0]  fifo_bist_addr;
+  logic [31:0] fifo_bist_wdata;
 
   hcl_event_builder u_event_builder (
     .clk          (clk),
@@ -379,11 +397,11 @@ module hcl_top (
     .ser_valid  (ser_valid),
     .ser_data   (ser_data),
     .ser_ready  (ser_ready),
-    .bist_mode  (bist_mode),
-    .bist_wen   (bist_wen),
-    .bist_ren   (bist_ren),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
+    .bist_mode  (fifo_bist_mode),
+    .bist_wen   (fifo_bist_wen),
+    .bist_ren   (fifo_bist_ren),
+    .bist_addr  (fifo_bist_addr),
+    .bist_wdata (fifo_bist_wdata),
     .read_word  (fifo_read_word),
     .empty      (fifo_empty)
   );
@@ -393,6 +411,7 @@ module hcl_top (
   logic        top_idle;
   logic [4:0]  bist_status;
   logic [15:0] bist_parts;
+  logic [63:0] fifo_bist_word;
 
   assign top_idle = (compare_idle == 3'b111) && (queue_ready == 6'b000000) && builder_idle && fifo_empty;
 
@@ -403,7 +422,7 @@ module hcl_top (
     .part_idle  (part_idle),
     .top_idle   (top_idle),
     .part_fail  (part_fail),
-    .read_word  (fifo_read_word),
+    .read_word  (fifo_bist_word),
     .bist_hold  (bist_hold),
     .bist_mode  (bist_mode),
     .bist_men   (bist_men),
@@ -416,6 +435,55 @@ module hcl_top (
     .bist_clear (bist_clear),
     .status     (bist_status),
     .parts      (bist_parts)
+  );
+
+  // BIST register stages, placed beside each partition's BIST pins and beside the FIFO SRAMs
+  for (genvar part = 0; part < 4; part++) begin : g_bist_stage
+    hcl_bist_stage u_stage (
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .bist_hold   (bist_hold),
+      .bist_mode   (bist_mode),
+      .bist_men    (bist_men),
+      .bist_wen    (bist_wen),
+      .bist_ren    (bist_ren),
+      .bist_addr   (bist_addr),
+      .bist_wdata  (bist_wdata),
+      .bist_expect (bist_expect),
+      .bist_check  (bist_check),
+      .bist_clear  (bist_clear),
+      .part_idle   (part_idle[part]),
+      .part_fail   (part_fail[part]),
+      .stage_hold  (part_bist_hold[part]),
+      .stage_mode  (part_bist_mode[part]),
+      .stage_men   (part_bist_men[part]),
+      .stage_wen   (part_bist_wen[part]),
+      .stage_ren   (part_bist_ren[part]),
+      .stage_addr  (part_bist_addr[part]),
+      .stage_wdata (part_bist_wdata[part]),
+      .stage_expect(part_bist_expect[part]),
+      .stage_check (part_bist_check[part]),
+      .stage_clear (part_bist_clear[part]),
+      .stage_idle  (part_bist_idle[part]),
+      .stage_fail  (part_bist_fail[part])
+    );
+  end
+
+  hcl_fifo_bist_stage u_bist_stage_fifo (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .bist_mode      (bist_mode),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_wdata     (bist_wdata),
+    .read_word      (fifo_bist_word),
+    .stage_mode     (fifo_bist_mode),
+    .stage_wen      (fifo_bist_wen),
+    .stage_ren      (fifo_bist_ren),
+    .stage_addr     (fifo_bist_addr),
+    .stage_wdata    (fifo_bist_wdata),
+    .stage_read_word(fifo_read_word)
   );
 
   // ring stations
