@@ -430,14 +430,25 @@ A BIST start, from ``BIST_CTRL``, makes the top raise ``bist_hold``. Every
 every partition reports ``bist_idle`` and its own queues, event builder and
 output FIFO are empty and the last word has been taken by the serializer.
 Then the top raises ``bist_mode`` and runs a March C- test, with a solid and
-then a checkerboard data background, on all eighteen SRAMs at once, over
-their BIST ports, at the core clock. Each partition compares its own four
-SRAMs' read data with ``bist_expect`` when ``bist_check`` is high, two cycles
-after the read was sent, and keeps a sticky failure bit for each SRAM. At the
-end the top pulses ``bist_clear``, which clears windows, label tables, ring
-pointers, merge queues and suppression as a core reset does, while the
-configuration and the failure bits are kept. ``bist_mode`` and ``bist_hold``
-then fall, and the ports open. The failure bits are read through a snapshot.
+then a checkerboard data background, on all eighteen SRAMs at once at the
+core clock: the ring SRAMs through their BIST ports and the output FIFO SRAMs
+through their functional ports, while the FIFO holds its own reads and
+writes. Each partition compares its own four SRAMs' read data with
+``bist_expect`` when ``bist_check`` is high, two cycles after the read was
+sent, and keeps a sticky failure bit for each SRAM. The top compares the two
+FIFO SRAMs itself. At the end the top pulses ``bist_clear``, which clears
+windows, label tables, ring pointers, merge queues and suppression as a core
+reset does, while the configuration and the failure bits are kept.
+``bist_mode`` and ``bist_hold`` then fall, and the ports open. The failure
+bits are read through a snapshot.
+
+The top drives every partition's BIST inputs from registers beside the
+partition and registers ``bist_idle`` and ``bist_fail`` once more before its
+controller reads them. A partition's ``bist_idle`` is taken as drained only
+from the seventh cycle after ``bist_hold`` rises at its pin, and its
+``bist_fail`` only once the result of its last compare has arrived. The
+failure bits in ``BIST_STATUS`` and ``BIST_PARTS`` are final when the done bit
+is set.
 
 BIST ports of ``hcl_part``:
 

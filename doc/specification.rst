@@ -200,11 +200,60 @@ Memories
 
 All eighteen memories are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 by
 136.97 um, signal pins on Metal2 along the bottom edge, supply pins on
-Metal4), each behind ``hcl_sram_2p`` with its BIST port, ``A_DLY`` and
-``B_DLY`` tied high. Port A writes and port B reads. Read data leaves the
-macro about 5.3 ns after the clock at the slow corner, so it goes straight
-into a register. A FIFO never reads an address in the cycle in which it is
-written. Macros are placed R0 or MX only.
+Metal4), each behind ``hcl_sram_2p`` with ``A_DLY`` and ``B_DLY`` tied high.
+Port A writes and port B reads. Read data leaves the macro about 5.3 ns after
+the clock at the slow corner, so it goes straight into a register. A FIFO
+never reads an address in the cycle in which it is written. Macros are placed
+R0 or MX only.
+
+The ring SRAMs are tested through the macro's own BIST port. The two output
+FIFO SRAMs lie in the top's strip, where the nets on their pin edges bind the
+routing, so they are tested through their functional ports instead
+(``hcl_sram_2p`` with ``PORT_BIST`` set). In BIST mode a multiplexer in the
+wrapper gives port A the BIST write enable, address and data and port B the
+BIST read enable and address, and the FIFO holds its pointers and count. The
+macro's BIST pin set is tied, which leaves 86 of the 372 signal pins of each
+FIFO SRAM on 83 nets, against 142 pins on 127 nets with the BIST port.
+
+Output FIFO SRAM ties
+~~~~~~~~~~~~~~~~~~~~~
+
+Along the data part of the pin edge, each bit ``i`` has ``B_DOUT[i]``,
+``A_BM[i]``, ``A_BIST_BM[i]``, ``B_DIN[i]``, ``B_BIST_DIN[i]``,
+``A_BIST_DIN[i]``, ``A_DIN[i]``, ``B_BIST_BM[i]``, ``B_BM[i]`` and the open
+``A_DOUT[i]``, in that order. The address and control pins lie in the middle
+of the edge, with each ``BIST_ADDR`` bit beside an ``ADDR`` bit and the BIST
+enables and clocks among the port enables and clocks. Where a tied pin's value
+does not matter, it is given the value of its tied neighbours, so that one tie
+cell can serve each run of neighbouring tied pins. Every tied data and mask
+pin is therefore high and every tied address, enable and clock pin low, apart
+from the delay selects. The 254 tied pins of each SRAM form 80 runs between
+driven pins, against 198 pins in 102 runs before.
+
+==================================  =====  ==========================================
+Pins                                Value  Reason
+==================================  =====  ==========================================
+``A_BM``                            1      port A writes whole words
+``A_REN``                           0      port A never reads (``A_DOUT`` is open)
+``B_WEN``                           0      port B never writes
+``A_DLY``, ``B_DLY``                1      as the datasheet asks
+``A_BIST_EN``, ``B_BIST_EN``        0      selects the functional pins
+``A_BIST_MEN``, ``A_BIST_WEN``,     0      unused, low like the enables and
+``A_BIST_REN``, ``A_BIST_ADDR``            addresses beside them
+and the same on port B
+``A_BIST_CLK``, ``B_BIST_CLK``      0      unused, low like ``BIST_MEN`` beside them
+``B_DIN``, ``B_BM``,                1      unused, high like ``A_BM`` beside them
+``A_BIST_DIN``, ``B_BIST_DIN``,
+``A_BIST_BM``, ``B_BIST_BM``
+==================================  =====  ==========================================
+
+The macro's clock multiplexer passes ``A_CLK`` and ``B_CLK`` while the BIST
+enables are low, so the tied BIST clocks leave functional access and the BIST
+through the ports exactly as they were, and take the BIST clock pins off the
+clock tree.
+
+The ring SRAMs keep their BIST port, and their tied pins keep their values,
+so the partition's netlist does not change.
 
 Floorplan
 ---------
@@ -337,6 +386,40 @@ synchronizer's first stage. A partition has fifteen ``clk`` chains and one
 partitions' 64, all brought to the south edge. Scan shift runs at 25 MHz in
 ``shift`` mode. The memory BIST is run over the register ring on all eighteen
 SRAMs at once, as the Interface specification describes.
+
+BIST registers
+~~~~~~~~~~~~~~
+
+The BIST controller sits at the west end of the strip, up to 4.3 mm from the
+partitions' BIST pins. Its broadcast therefore passes one register stage
+before each partition (``g_bist_stage[P].u_stage``, placed beside the
+partition's south-centre BIST pins) and one before the output FIFO
+(``u_bist_stage_fifo``, beside the FIFO SRAMs). The same stages register
+each partition's ``bist_idle`` and ``bist_fail`` and the FIFO's read word on
+their way back. Every broadcast signal passes the same stage, so address,
+data, expected data and check keep their relative timing at every SRAM and
+compare. The stage registers have a reset, as the controller's do, except the
+FIFO read word, which has none, as in the FIFO.
+
+The controller counts the added cycles. Cycle 0 below is the cycle in which a
+value leaves the controller's registers.
+
+===================================================================  =====
+Event                                                                Cycle
+===================================================================  =====
+value at the partitions' BIST pins and at the FIFO SRAM wrappers     1
+FIFO SRAM read word at the controller's compare                      4
+partition compare of a read                                          5
+that compare's failure bit at the controller                         7
+first idle flags that the controller takes after raising the hold    9
+===================================================================  =====
+
+The idle flags taken at cycle 9 left the partitions at cycle 8, seven cycles
+after the hold reached them, which covers a hit accepted in the cycle after
+the hold arrives. Counted from the last read, the controller raises
+``bist_clear`` in cycle 7, when the last failure bit has arrived, and sets the
+done bit in cycle 8. A BIST lasts four cycles longer than it would without the
+stages.
 
 Size
 ----
