@@ -58,6 +58,8 @@
       "rtl/hcl_event_builder.sv",
       "rtl/hcl_output_fifo.sv",
       "rtl/hcl_bist_controller.sv",
+      "rtl/hcl_bist_stage.sv",
+      "rtl/hcl_fifo_bist_stage.sv",
       "rtl/hcl_west_registers.sv",
       "rtl/hcl_east_registers.sv",
       "rtl/hcl_top.sv",

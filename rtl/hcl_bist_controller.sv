@@ -238,4 +238,21 @@ module hcl_bist_controller (
   assign parts = {part_fail[3], part_fail[2], part_fail[1], part_fail[0]};
   assign status = {fifo_fail, (parts != '0) || (fifo_fail != '0), done, state != STATE_IDLE};
 
+`ifndef SYNTHESIS
+  // the stages widen bits 1:0 of the broadcast data words, so every word must repeat that pair
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (bist_wdata == {16{bist_wdata[1:0]}} && bist_expect == {16{bist_expect[1:0]}});
+    end
+  end
+`endif
+
 endmodule

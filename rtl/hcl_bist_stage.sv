@@ -8,8 +8,8 @@ module hcl_bist_stage (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [7:0]  bist_addr,
-  input  logic [31:0] bist_wdata,
-  input  logic [31:0] bist_expect,
+  input  logic [1:0]  bist_wdata,
+  input  logic [1:0]  bist_expect,
   input  logic        bist_check,
   input  logic        bist_clear,
   output logic        part_idle,
@@ -29,6 +29,13 @@ module hcl_bist_stage (
   input  logic [3:0]  stage_fail
 );
 
+  // march data words repeat one pair of bits, so only the pair crosses the strip and is widened here
+  logic [1:0] wdata_pair;
+  logic [1:0] expect_pair;
+
+  assign stage_wdata = {16{wdata_pair}};
+  assign stage_expect = {16{expect_pair}};
+
   // broadcast toward the partition
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -38,8 +45,8 @@ module hcl_bist_stage (
       stage_wen <= 1'b0;
       stage_ren <= 1'b0;
       stage_addr <= '0;
-      stage_wdata <= '0;
-      stage_expect <= '0;
+      wdata_pair <= '0;
+      expect_pair <= '0;
       stage_check <= 1'b0;
       stage_clear <= 1'b0;
     end else begin
@@ -49,8 +56,8 @@ module hcl_bist_stage (
       stage_wen <= bist_wen;
       stage_ren <= bist_ren;
       stage_addr <= bist_addr;
-      stage_wdata <= bist_wdata;
-      stage_expect <= bist_expect;
+      wdata_pair <= bist_wdata;
+      expect_pair <= bist_expect;
       stage_check <= bist_check;
       stage_clear <= bist_clear;
     end

@@ -6,7 +6,7 @@ module hcl_fifo_bist_stage (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [7:0]  bist_addr,
-  input  logic [31:0] bist_wdata,
+  input  logic [1:0]  bist_wdata,
   output logic [63:0] read_word,
 
   output logic        stage_mode,
@@ -17,6 +17,11 @@ module hcl_fifo_bist_stage (
   input  logic [63:0] stage_read_word
 );
 
+  // the data word repeats one pair of bits, widened here
+  logic [1:0] wdata_pair;
+
+  assign stage_wdata = {16{wdata_pair}};
+
   // broadcast toward the FIFO SRAMs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -24,13 +29,13 @@ module hcl_fifo_bist_stage (
       stage_wen <= 1'b0;
       stage_ren <= 1'b0;
       stage_addr <= '0;
-      stage_wdata <= '0;
+      wdata_pair <= '0;
     end else begin
       stage_mode <= bist_mode;
       stage_wen <= bist_wen;
       stage_ren <= bist_ren;
       stage_addr <= bist_addr;
-      stage_wdata <= bist_wdata;
+      wdata_pair <= bist_wdata;
     end
   end
 

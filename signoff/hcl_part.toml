@@ -13,7 +13,7 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "$PDK_ROOT/ihp-sg13g2/l
 # the design's bench has its twelve runs, so the faulty ring SRAM run of the bist test stands here
 [[extra_bench]]
 top = "hcl_tb"
-files = ["rtl/hcl_edge_copy.sv", "rtl/hcl_border_compare.sv", "rtl/hcl_border_queue.sv", "rtl/hcl_event_builder.sv", "rtl/hcl_output_fifo.sv", "rtl/hcl_bist_controller.sv", "rtl/hcl_west_registers.sv", "rtl/hcl_east_registers.sv", "rtl/hcl_top.sv", "tb/hcl_model_pkg.sv", "tb/hcl_tb.sv"]
+files = ["rtl/hcl_edge_copy.sv", "rtl/hcl_border_compare.sv", "rtl/hcl_border_queue.sv", "rtl/hcl_event_builder.sv", "rtl/hcl_output_fifo.sv", "rtl/hcl_bist_controller.sv", "rtl/hcl_bist_stage.sv", "rtl/hcl_fifo_bist_stage.sv", "rtl/hcl_west_registers.sv", "rtl/hcl_east_registers.sv", "rtl/hcl_top.sv", "tb/hcl_model_pkg.sv", "tb/hcl_tb.sv"]
 plusargs = ["+test=bist +seed=5 +sram_fault=u_part0.g_region[2] +sram_fault_bit=13 +sram_fault_from_ns=230000"]
 
 [[mode]]
