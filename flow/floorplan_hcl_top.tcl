@@ -41,63 +41,20 @@ foreach inst [dict values [dict get $macros sram]] {
 }
 set channel_halo [expr {round($part_channel / 2 * $dbu) + 1}]
 foreach inst [dict values [dict get $macros part]] {
-    odb::dbBox_create $inst $channel_halo [expr {round($part_halo * $dbu)}] $channel_halo [expr {round($part_halo * $dbu)}]
+    odb::dbBox_create $inst $channel_halo 0 $channel_halo 0
 }
-cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $min_row_width -row_min_height $min_row_width
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $min_row_width -row_min_height $min_row_height
 
-source [file dirname [info script]]/cut_window.tcl
-# a ring round each partition on its routing layers, since the partition's metal fill runs up to its outline
-# and a top wire along the edge would come within the fill's spacing; the ring is open at the pins
-set ring [expr {round($part_fill_clearance * $dbu)}]
-set tech [ord::get_db_tech]
+source [file dirname [info script]]/sram_ties.tcl
+
+# the rows along the partitions' south and north edges go, since their rails would lie on the outlines
+set part_edges {}
 foreach inst [dict values [dict get $macros part]] {
-    set box [$inst getBBox]
-    set windows {}
-    foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        foreach mpin [$mterm getMPins] {
-            foreach shape [$mpin getGeometry] {
-                set pin_box [odb::Rect]
-                $pin_box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-                [$inst getTransform] apply $pin_box
-                dict lappend windows [[$shape getTechLayer] getName] $pin_box
-            }
-        }
-    }
-    foreach layer_name $part_ring_layers {
-        set layer [$tech findLayer $layer_name]
-        set spacing [$layer getSpacing]
-        set sides [list \
-            [list [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] [expr {[$box xMax] + $ring}] [$box yMin]] \
-            [list [expr {[$box xMin] - $ring}] [$box yMax] [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]] \
-            [list [expr {[$box xMin] - $ring}] [$box yMin] [$box xMin] [$box yMax]] \
-            [list [$box xMax] [$box yMin] [expr {[$box xMax] + $ring}] [$box yMax]]]
-        foreach side $sides {
-            set pieces [list $side]
-            if {[dict exists $windows $layer_name]} {
-                foreach pin_box [dict get $windows $layer_name] {
-                    set window [list [expr {[$pin_box xMin] - $spacing}] [expr {[$pin_box yMin] - $ring - $spacing}] \
-                        [expr {[$pin_box xMax] + $spacing}] [expr {[$pin_box yMax] + $ring + $spacing}]]
-                    if {[$pin_box xMin] <= [$box xMin] || [$pin_box xMax] >= [$box xMax]} {
-                        set window [list [expr {[$pin_box xMin] - $ring - $spacing}] [expr {[$pin_box yMin] - $spacing}] \
-                            [expr {[$pin_box xMax] + $ring + $spacing}] [expr {[$pin_box yMax] + $spacing}]]
-                    }
-                    set next {}
-                    foreach piece $pieces {
-                        lappend next {*}[cut_window $piece $window]
-                    }
-                    set pieces $next
-                }
-            }
-            foreach piece $pieces {
-                lassign $piece x0 y0 x1 y1
-                if {$x1 > $x0 && $y1 > $y0} {
-                    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
-                }
-            }
-        }
+    lappend part_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] in $part_edges || [$box yMin] in $part_edges} {
+        odb::dbRow_destroy $row
     }
 }

@@ -1,6 +1,10 @@
 set design_db $::env(RESULTS)/1_floorplan.odb
 source [file dirname [info script]]/read.tcl
 
+if {[info exists bist_stage_width]} {
+    source [file dirname [info script]]/bist_stages.tcl
+}
+
 # first placement, for the scan order
 global_placement -timing_driven -density $place_density
 

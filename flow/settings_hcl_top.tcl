@@ -1,32 +1,30 @@
 # floorplan
 set utilization 0.52
-set die_size {5647.68 1655.64}
+set die_size {5647.68 1598.94}
 set core_margin {4.80 3.78}
 set part_master hcl_part
 set part_channel 29.76
-set part_halo 5.0
-# the band under each fifo sram carries its 375 pins' nets; at the goal's strip of 47 rows it is 25 um, and
-# 472 nets met 302 tracks there, while 60 um passed global route only without the ring round the partitions
-set fifo_band 80.0
-# rows above the partitions hold the buffers of the matrix pins; the band leaves five rows over the partitions'
-# halo, since cutting the rows drops a band under the least row width
-set north_band 26.46
-# top wires keep this far outside the partitions on their routing layers, where the partitions' fill reaches
-set part_fill_clearance 0.50
-set part_ring_layers {Metal2 Metal3 Metal4 Metal5}
+# the band under each fifo sram carries the nets of its pin edge
+set fifo_band 44.0
+# three rows above the partitions, of which the two beyond the halo hold the matrix pins' buffers, their
+# diodes and spares
+set north_band 11.34
 
 # macro places: kind, index, lower left corner and orientation
 set macro_places {
-    {part 0 4.80 238.14 R0}
-    {part 1 1421.76 238.14 R0}
-    {part 2 2838.72 238.14 R0}
-    {part 3 4255.68 238.14 R0}
-    {sram 0 1670.88 90.72 R0}
-    {sram 1 3274.08 90.72 R0}
+    {part 0 4.80 196.56 R0}
+    {part 1 1421.76 196.56 R0}
+    {part 2 2838.72 196.56 R0}
+    {part 3 4255.68 196.56 R0}
+    {sram 0 1670.88 52.92 R0}
+    {sram 1 3274.08 52.92 R0}
 }
 set macro_halo {10.0 5.0}
 set min_row_width 14.0
+set min_row_height 1.0
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+# a tie cell serves at most this many sram pins
+set tie_fanout 8
 
 # routing
 set signal_layers Metal2-TopMetal1
@@ -63,6 +61,8 @@ set slew_margin 20
 set max_data_slew 0.6
 set cap_margin 15
 set place_density 0.65
+# width of the block of rows that holds each bist stage's registers
+set bist_stage_width 60.0
 set setup_margin 0.0
 
 # timing corners: wire rc scaled as the extraction corners
