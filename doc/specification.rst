@@ -179,13 +179,13 @@ Flat timing reads the port budgets at the register nearest the mean arrival
 of both levels' registers, which lies about 0.14 ns later than the top's own
 at the slow corner and 0.12 ns later at the fast one (run 010). The flow
 therefore holds the top's own scan chain outputs to 0.30 ns of hold. The
-flow's hold repairs read the matrix inputs 0.10 ns later than the
-constraints do, because the partition keeps 0.15 ns of hold margin behind
-them, and the top's delay cells there had cost up to 0.7 ns of setup. Where a
-stage's hold margin is 0.05 ns (the clock tree and the ECO), its repair can
-thus leave a matrix input down to -0.05 ns against the constraints. The
-delivered constraints are unchanged, and sign-off reads the top's hold
-against them (+0.086 ns at worst over the whole top in run 010).
+flow's hold repairs read the matrix inputs as the delivered constraints do,
+with each stage's own margin on top, and every stage reports its worst hold
+against the delivered constraints alone (``hold_sdc_wns_ns`` in the stage
+summary). Delay cells that the tree stage adds for the partitions' late
+clocks, which routing takes back, are swapped by the ECO for the lightest
+cell (a buffer or a smaller delay cell) that keeps the ECO's hold margin at
+every corner, wherever their path is short of setup.
 
 Resets
 ~~~~~~
@@ -390,8 +390,9 @@ SRAMs at once, as the Interface specification describes.
 BIST registers
 ~~~~~~~~~~~~~~
 
-The BIST controller sits at the west end of the strip, up to 4.3 mm from the
-partitions' BIST pins. Its broadcast therefore passes one register stage
+The BIST controller is placed in the strip with the ring stations, up to
+4.3 mm from the partitions' BIST pins. Its broadcast therefore passes one
+register stage
 before each partition (``g_bist_stage[P].u_stage``, placed beside the
 partition's south-centre BIST pins) and one before the output FIFO
 (``u_bist_stage_fifo``, beside the FIFO SRAMs). The same stages register
@@ -400,6 +401,14 @@ their way back. Every broadcast signal passes the same stage, so address,
 data, expected data and check keep their relative timing at every SRAM and
 compare. The stage registers have a reset, as the controller's do, except the
 FIFO read word, which has none, as in the FIFO.
+
+Every March data word repeats one pair of bits: all zeros or all ones on the
+solid background, and ``0x5555_5555`` or ``0xaaaa_aaaa`` on the checkerboard.
+The controller therefore sends only bits 1:0 of its write data and expected
+data to the stages, and each stage registers the pair and widens it to 32 bits
+beside its SRAMs. This keeps 60 of the broadcast's nets out of every cut across
+the strip. The controller asserts in simulation that every word it holds
+repeats its pair, so a later pattern that breaks the rule fails the bench.
 
 The controller counts the added cycles. Cycle 0 below is the cycle in which a
 value leaves the controller's registers.
