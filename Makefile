@@ -228,3 +228,8 @@ clean-top:
 # the README's picture, drawn by flow/image.tcl from the routed top
 doc/images/hcl_top_layout.png: $(TOP)/6_final.png
 	cp $< $@
+
+# the top's global route over its capacity, drawn from the stage's congestion report
+doc/images/hcl_top_congestion.png: $(TOP)/4_grt.def scripts/congestion_map.py
+	$(PYTHON_EXE) scripts/congestion_map.py $(TOP)/4_grt_congestion.rpt $< $(KIT)/sg13g2_sram/lef/$(SRAM).lef \
+		$(PART)/hcl_part.lef --top 300 --scale 4 --out $@
