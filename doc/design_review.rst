@@ -139,3 +139,93 @@ Second set of cases
      - serious
      - Separate before and after masks, each naming one generation.
      - ``test=directed`` (generation case)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 and the build that followed it were read against the
+requirements, and the cases below were worked through the layout and the
+flow. Run 012 records the work that answered them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Each FIFO SRAM brought 142 driven pins on 127 nets and 198 tied pins,
+       each on a tie cell of its own, to one 703 um edge in the strip, whose
+       band under the SRAM bound the strip's height.
+     - serious
+     - The BIST reaches the FIFO SRAMs through their functional ports (86
+       pins on 83 nets), the macro's BIST pins are tied, neighbouring tied
+       pins share one value where the value is free, and the floorplan
+       serves each run of equal pins with one tie cell in the row under the
+       pins (508 pins on 160 tie cells).
+     - ``test=bist`` with its faulty SRAM, run 012 (cut-line counts at global
+       route, trials d1 to e10)
+   * - The rows above the partitions (26.46 um) held only the matrix pins'
+       buffers and diodes and their spares.
+     - moderate
+     - Three rows, of which the one along the partitions' edge is removed.
+     - run 012, the layout check (spare reach)
+   * - The top kept a 0.5 um ring round each partition because the
+       partition's metal fill ran to its outline.
+     - moderate
+     - The partition's metal fill keeps its distance to metal (0.45 um) from
+       its outline as well, and the ring is gone.
+     - both levels' DRC in their whole sign-off runs (run 012)
+   * - The FIFO read path from an SRAM at the strip's ends missed by 0.072 ns
+       at global route (attempt c1).
+     - moderate
+     - No change: the SRAMs stay beside the event builder, where the read
+       path closes without a register stage.
+     - run 012 (not tried)
+   * - The BIST broadcast ran 4.3 mm in one cycle with no budget of its own
+       (+0.195 ns into ``u_part0``).
+     - serious
+     - A register stage before each partition and before the FIFO, both
+       ways, placed beside the pins it serves. Only bits 1:0 of the data
+       words cross the strip, because every March word repeats that pair,
+       and the controller asserts it.
+     - ``test=bist`` with its faulty SRAM, ``check-bist`` on the final
+       netlist, the top's sign-off timing
+   * - Flat timing read with the kit's own cell Liberty missed by -0.052 ns
+       behind a 0.64 ns delay cell that the tree stage had added for the
+       partitions' late clocks.
+     - moderate
+     - The ECO swaps such delay cells for the lightest cell that keeps its
+       hold margin at every corner.
+     - ``check-flat-timing-*_kit`` (run 012)
+   * - The flow repaired the matrix inputs' hold 0.10 ns later than the
+       delivered constraints, so its tree and ECO stages could leave them at
+       -0.05 ns.
+     - moderate
+     - The offset is gone, and every stage reports its hold against the
+       delivered constraints alone.
+     - ``hold_sdc_wns_ns`` in each stage summary (run 012)
+   * - The hand-off set lacked the spare-cell map, the IR and density
+       figures, the scan and BIST results and the top's own views.
+     - moderate
+     - ``make handoff`` packs them, with the top's abstract and Liberty at
+       three corners, and fails on any piece that is missing, failed or
+       older than its inputs.
+     - ``make handoff``, ``make check-views-top``
+   * - The README was long and put its figures after the status.
+     - minor
+     - A short README with the picture and the targets table first, and the
+       build and hand-off detail in the integration manual.
+     - the README
+   * - Only the top's routed layout had a committed picture.
+     - minor
+     - The routed partition and the top's global route congestion are
+       committed as pictures.
+     - the integration manual, run 012
+   * - Seven of the partition's mutants survived without a reason or a test.
+     - moderate
+     - Each has its reason, and mutant 10 is caught by a BIST run with a
+       faulty ring SRAM. Three need a partition bench, which waits for the
+       testbench to be released.
+     - run 011
