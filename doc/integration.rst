@@ -286,19 +286,35 @@ since that run judged an earlier layout.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-==============================  ====================================================
-File                            Contents
-==============================  ====================================================
-``hcl_top.gds``                 merged GDS of the top, with the partitions and fill
-``hcl_part.gds``                GDS of the partition, with its own fill
-``hcl_part.lef``                abstract of the partition
-``hcl_part_<corner>.lib``       timing views of the partition (slow, typ, fast)
-``<level>.v``                   final netlist
-``<level>_supply.v``            final netlist with supply pins
-``<level>_<corner>.spef``       sign-off extraction at each of its three corners
-``<level>_<mode>.sdc``          constraints of ``func`` and ``shift`` as read
-``MANIFEST.txt``                commit, notes and the sha256 of every file
-==============================  ====================================================
+====================================  ============================================================
+File                                  Contents
+====================================  ============================================================
+``hcl_top.gds``                       merged GDS of the top, with the partitions and fill
+``hcl_part.gds``                      GDS of the partition, with its own fill
+``hcl_part.lef``                      abstract of the partition
+``hcl_part_<corner>.lib``             timing views of the partition (slow, typ, fast)
+``hcl_top.lef``                       abstract of the top: every metal is obstructed over the
+                                      outline except beside the pins, and the supply pins are the
+                                      five TopMetal2 taps of each rail
+``hcl_top_<corner>.lib``              timing views of the top in ``func`` (slow, typ, fast),
+                                      without input drivers; delay arcs are nominal and the chip
+                                      derates them, while setup and hold include the 5% OCV
+``<level>.v``                         final netlist
+``<level>_supply.v``                  final netlist with supply pins
+``<level>_<corner>.spef``             sign-off extraction at each of its three corners
+``<level>_<mode>.sdc``                constraints of ``func`` and ``shift`` as read
+``spare_map.csv``                     every cell of every spare group of both levels, with its
+                                      place and tie nets
+``ir_density.csv``                    static drop per rail and level, their sum at 1.25 times peak
+                                      against 2%, and the merged GDS's metal density per layer;
+                                      each row names its run, verdict and layout (with the
+                                      layout's sha256)
+``check_scan_*.log``,                 scan shift, reset and BIST (clean and with a stuck SRAM
+``check_reset_*.log``,                cell) on the final netlists
+``check_bist_top*.log``
+``check_views_top.log``               result of the top's views check
+``MANIFEST.txt``                      commit, notes and the sha256 of every file
+====================================  ============================================================
 
 The extractions are copied as the sign-off runs wrote them. The netlists and
 constraints are written by the router from each level's ``6_final.odb``.
@@ -307,13 +323,18 @@ sign-off extraction at the slow corner, so it needs no ``SIGNOFF_MODE``
 variable. Its port delays name the register clock pin that stands for the
 mean clock arrival at that corner.
 
+The top's views are written by ``make views-top`` (``flow/views_top.tcl``),
+one corner a session as the partition's are, from the top's final database
+and the flow's scaled extraction. ``make check-views-top`` holds the
+abstract's size and pins to the top's DEF, the Liberty's pins to the
+netlist, and ten port paths of each Liberty to the top's own timing at that
+corner, within 1% or 5 ps. ``make signoff`` runs both after the top's
+sign-off run. The spare map, ``ir_density.csv`` and the check logs are
+copied only when each check passed and is newer than the netlists it read.
+
 The header of ``MANIFEST.txt`` notes a checkout that differs from the
 commit, and any stage whose stamp in ``build/stamps`` no longer matches the
 sources or is newer than the database built from it.
-
-The set holds no abstract or timing view of ``hcl_top`` itself. The chip
-reads the top from its GDS and final netlist and times it flat with the
-extraction and constraints above.
 
 Spare cells
 -----------
