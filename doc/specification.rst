@@ -410,6 +410,14 @@ beside its SRAMs. This keeps 60 of the broadcast's nets out of every cut across
 the strip. The controller asserts in simulation that every word it holds
 repeats its pair, so a later pattern that breaks the rule fails the bench.
 
+Every BIST path at the top is then a single cycle of ``clk`` between
+registers: from the controller to a stage across the strip, and from a stage
+to its partition's BIST pins, where the partition's own constraints leave
+3.5 ns outside the pins. The second hop's budget is held by the top's timing
+through the partition's views rather than by an exception, because a maximum
+delay to a partition pin would take the place of the view's setup check
+there.
+
 The controller counts the added cycles. Cycle 0 below is the cycle in which a
 value leaves the controller's registers.
 
