@@ -1,25 +1,25 @@
 # floorplan
 set utilization 0.52
-set die_size {5647.68 1621.62}
+set die_size {5647.68 1629.18}
 set core_margin {4.80 3.78}
 set part_master hcl_part
 set part_channel 29.76
 # the band under each fifo sram carries the nets of its pin edge and the wires that pass the sram, with 10.45 um
 # between the sram and the partitions for the partitions' pins above it; the goal's strip of 51 rows and strips
 # of 55 and 56 rows left the band short of tracks at global route
-set fifo_band 63.0
+set fifo_band 66.0
 # three rows above the partitions, of which the two clear of the row along their edge hold the matrix pins'
 # buffers, their diodes and spares
 set north_band 11.34
 
 # macro places: kind, index, lower left corner and orientation
 set macro_places {
-    {part 0 4.80 219.24 R0}
-    {part 1 1421.76 219.24 R0}
-    {part 2 2838.72 219.24 R0}
-    {part 3 4255.68 219.24 R0}
-    {sram 0 1670.88 71.82 R0}
-    {sram 1 3274.08 71.82 R0}
+    {part 0 4.80 226.80 R0}
+    {part 1 1421.76 226.80 R0}
+    {part 2 2838.72 226.80 R0}
+    {part 3 4255.68 226.80 R0}
+    {sram 0 1670.88 75.60 R0}
+    {sram 1 3274.08 75.60 R0}
 }
 set macro_halo {10.0 5.0}
 set min_row_width 14.0
