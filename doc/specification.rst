@@ -321,40 +321,51 @@ The partitions stand in a row along the north edge with channels of at most
 30 um. Below them a strip holds the border compares with their edge-window
 copies below each channel mouth, the two FIFO SRAMs under ``u_part1`` and
 ``u_part2`` with the event builder between them and the output register at the
-south-centre pins, the west ring station and BIST controller at the west end,
-and the east station at the east end. Each FIFO SRAM has at least 40 um of
+south-centre pins, and the ring stations and the BIST controller where the
+placer puts them (in run 012, both stations in the strip's east part and the
+controller in its middle). Each FIFO SRAM has at least 40 um of
 logic rows on its pin side; where that band and 52% cannot both hold, the band
 wins. The outline is about 3.5 to 1.
 
-The strip is as low as the FIFO SRAMs allow. Each SRAM brings 375 pin nets
-into the band on its pin side, and at the top only Metal3 and Metal5 carry
-signals east and west, since each partition is obstructed on Metal1 to Metal5
-over its whole outline and the top's wires keep 0.5 um outside it, open only
-at its pins, because the partitions' metal fill runs up to their outline.
-The strip of 47 rows that 52% would give failed global route with the SRAMs
-facing the south edge (472 nets on 302 tracks) and facing the partitions (681
-nets on 467 tracks), and a 60 um band failed at the west SRAM's corner, so
-each FIFO SRAM keeps 80 um of rows on its pin side and the SRAMs stand 900 um
-apart with the event builder between them. The SRAM (136.97 um), the band and
-the halos give a strip of 234.36 um. A band of 26.46 um of rows along the
-north edge holds the matrix port buffers above the partitions. The strip's
-length follows from the partitions, four of 1387.20 um with three channels of
-29.76 um. The top's standard cells then fill 36.7% of the strip less the FIFO
-SRAMs at the floorplan, so the band wins over 52% and the shortfall is
-recorded. The die misses the outline goal of the locked limits (at most
-9,031,000 um2) by 3.5%. The attempts are in run 006.
+The strip is as low as the wires that pass the FIFO SRAMs allow. At the top
+only Metal3 and Metal5 carry signals east and west, since each partition is
+obstructed on Metal1 to Metal5 over its whole outline, and over an SRAM only
+Metal5 does. About 500 nets cross the strip beside each SRAM's inner end,
+between the event builder, border compare 1 and the FIFO in the middle and
+the two halves, and the band under the SRAM and the Metal5 tracks over it
+must carry them. Each FIFO SRAM brings 86 pins on 83 nets to its pin edge, as
+its BIST runs through its functional ports, and its 254 tied pins take one
+tie cell for each run of neighbouring pins of one value, in the row under the
+pins. The partitions' metal fill keeps its distance to metal from their
+outline, so the top's wires may run along the outline, and the row along each
+partition's edge is removed because its rail would lie on the outline.
+
+The strip of 51 rows that the outline goal leaves failed global route, and
+strips of 55 to 57 rows left the band short of tracks or failed in the ECO,
+with shorts over the SRAMs (run 012). The strip therefore has 59 rows
+(223.02 um): a band of 66.82 um of rows under each SRAM, the SRAM (136.97 um)
+and 14.23 um between the SRAM and the partitions, with no row in it, where
+the partitions' pins above the SRAM turn aside. Three rows lie above the
+partitions, of which the two clear of the partitions' edge row hold the
+matrix pins' buffers, their diodes and the spares that serve them. The
+strip's length follows from the partitions, four of 1387.20 um with three
+channels of 29.76 um. The top's standard cells fill 40.5% of the strip less
+the FIFO SRAMs at the floorplan, so the band wins over 52% and the shortfall
+is recorded. The die misses the outline goal of the locked limits (at most
+9,031,000 um2) by 1.9%. The attempts are in runs 006 and 012.
 
 =========================  =====================================
 Top figure                 Value
 =========================  =====================================
-Die                        5647.68 by 1655.64 um (3.41 to 1)
+Die                        5647.68 by 1629.18 um (3.47 to 1)
 Core                       die less 4.80 um left and right and 3.78 um
                            top and bottom
 Channels                   29.76 um
-Strip height               234.36 um
-FIFO SRAM band             80 um, SRAMs 900 um apart
-Utilization at floorplan   36.7%
-Utilization, routed         46.5%
+Strip height               223.02 um (59 rows)
+FIFO SRAM band             66.82 um, SRAMs 900 um apart
+SRAM to partitions         14.23 um
+Rows above the partitions  3 (11.34 um)
+Utilization at floorplan   40.5%
 =========================  =====================================
 
 Power
