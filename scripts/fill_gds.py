@@ -31,6 +31,9 @@ RULES = {
     "TopMetal2": ((134, 0), 3.05, [(5.0, 10.0)], 3.0, [(26, 0, 4.9)], []),
 }
 DEVICE_LAYERS = ("Activ", "GatPoly")
+# the top routes from Metal2 up, and its Metal1 rails stay a row away from the partitions, so Metal1 fill may
+# reach the outline, where the partitions' margins hold most of their Metal1 fill
+EDGE_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 BLOCK_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 
 layout = pya.Layout()
@@ -82,11 +85,11 @@ for name in layers.split():
     elif name in BLOCK_LAYERS:
         outside = block_outlines
     reach = um(max([distance] + [d for _, _, d in keepouts + edges]) + 1.0)
-    # metal fill keeps its distance to drawn metal from the outline too, so that a wire of the level above may
-    # run along the outside of the cell's edge
+    # fill on the layers that the level above routes on keeps its distance to drawn metal from the outline too, so
+    # that a wire of that level may run along the outside of the cell's edge
     inside = pya.Region(die)
-    if name not in DEVICE_LAYERS:
-        inside = pya.Region(die.enlarged(-um(distance), -um(distance)))
+    if name in EDGE_LAYERS:
+        inside = pya.Region(die.enlarged(-um(distance - half), -um(distance - half)))
     placed = 0
     y = die.bottom
     while y < die.top:
