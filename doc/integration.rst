@@ -233,8 +233,8 @@ TopMetal2       supply straps of the top, 6.00 um at 60 um, and the supply taps
 ==============  =================================================================
 
 Inside the block, the SRAMs keep a halo of 10 um at their sides and 5 um
-above and below, the partitions one of 5 um above and below, and the
-channels between partitions hold no rows. The core lies 4.80 um inside the
+above and below, the row along each partition's north and south edge is
+removed, and the channels between partitions hold no rows. The core lies 4.80 um inside the
 die at the west and east edges and 3.78 um at the north and south edges.
 The block asks for no keep-out outside its outline.
 
