@@ -174,8 +174,10 @@ flow. Run 012 records the work that answered them.
    * - The top kept a 0.5 um ring round each partition because the
        partition's metal fill ran to its outline.
      - moderate
-     - The partition's metal fill keeps its distance to metal (0.45 um) from
-       its outline as well, and the ring is gone.
+     - The partition's fill on Metal2 and above keeps its distance to metal
+       (0.45 um) from its outline as well, and the ring is gone. Metal1 fill
+       still reaches the outline, since the top does not route on Metal1 and
+       its rails stay a row away.
      - both levels' DRC in their whole sign-off runs (run 012)
    * - The FIFO read path from an SRAM at the strip's ends missed by 0.072 ns
        at global route (attempt c1).
