@@ -42,12 +42,15 @@ if {[info exists routed_repair_rounds]} {
 
 set antenna_count [check_antennas -report_file $results/6_final_antennas.rpt]
 
-# an inner net may keep the name of a port that scan stitching moved to another net; a netlist then joins
-# the two by name, so such nets are renamed
+# an inner net may keep the name of a port that scan stitching moved to another net, or share its name with an
+# instance (the fifo srams' tie cells and their nets); a netlist joins the first two by name and can't declare
+# the second, so such nets are renamed
 foreach net [$block getNets] {
     set port [$block findBTerm [$net getName]]
     if {$port ne "NULL" && [$port getNet] ne $net} {
         $net rename "[$net getName]_inner"
+    } elseif {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
     }
 }
 
