@@ -46,8 +46,8 @@ load_ff = 10
 
 # the five taps per rail on TopMetal2 that flow/grid_hcl_top.tcl draws: three south, one west, one east
 [power]
-sources.VDD = [["TopMetal2", 1411.92, 34.14], ["TopMetal2", 2823.84, 34.14], ["TopMetal2", 4235.76, 34.14], ["TopMetal2", 28.34, 934.14], ["TopMetal2", 5625.08, 934.14]]
-sources.VSS = [["TopMetal2", 1411.92, 4.14], ["TopMetal2", 2823.84, 4.14], ["TopMetal2", 4235.76, 4.14], ["TopMetal2", 18.22, 964.14], ["TopMetal2", 5615.08, 964.14]]
+sources.VDD = [["TopMetal2", 1411.92, 82.80], ["TopMetal2", 2823.84, 82.80], ["TopMetal2", 4235.76, 82.80], ["TopMetal2", 28.34, 862.80], ["TopMetal2", 5625.08, 862.80]]
+sources.VSS = [["TopMetal2", 1411.92, 52.80], ["TopMetal2", 2823.84, 52.80], ["TopMetal2", 4235.76, 52.80], ["TopMetal2", 18.22, 832.80], ["TopMetal2", 5615.08, 832.80]]
 
 [decks]
 extra_rules = false
