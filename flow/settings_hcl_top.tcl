@@ -4,10 +4,13 @@ set die_size {5647.68 1629.18}
 set core_margin {4.80 3.78}
 set part_master hcl_part
 set part_channel 29.76
-# the band under each fifo sram carries the nets of its pin edge and the wires that pass the sram, with 10.45 um
-# between the sram and the partitions for the partitions' pins above it; the goal's strip of 51 rows and strips
-# of 55 and 56 rows left the band short of tracks at global route
+# the band under each fifo sram carries the nets of its pin edge and the wires that pass the sram; the goal's
+# strip of 51 rows failed global route, strips of 55 and 56 rows left the band short of tracks, and a strip of
+# 57 rows routed but its eco left shorts over the srams
 set fifo_band 66.0
+# space between each fifo sram and the partitions, where the partitions' pins above the sram turn aside; it holds
+# no row, since a lone row there is cut, and the two rows of a wider gap drew logic under those pins
+set sram_gap 14.23
 # three rows above the partitions, of which the two clear of the row along their edge hold the matrix pins'
 # buffers, their diodes and spares
 set north_band 11.34

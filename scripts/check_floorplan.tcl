@@ -278,8 +278,13 @@ if {$level eq "hcl_top"} {
         set sram_height [um [expr {[$box yMax] - [$box yMin]}]]
         if {[$inst getOrient] eq "R0"} {
             set band [expr {[um [expr {[$box yMin] - [$core yMin]}]] - $halo_y}]
+            set gap [um [expr {$part_bottom - [$box yMax]}]]
         } else {
             set band [expr {[um [expr {$part_bottom - [$box yMax]}]] - $halo_y}]
+            set gap [um [expr {[$box yMin] - [$core yMin]}]]
+        }
+        if {$gap < $sram_gap - 0.005} {
+            fail [format "gap: [$inst getName] has %.2f um on its far side, under %.2f um" $gap $sram_gap]
         }
         if {$band < $fifo_band} {
             fail [format "band: [$inst getName] has %.2f um on its pin side, under %.0f um" $band $fifo_band]
@@ -288,7 +293,7 @@ if {$level eq "hcl_top"} {
         }
     }
     set band_rows [expr {ceil(($fifo_band + $halo_y) / $row_height) * $row_height}]
-    set min_strip [expr {ceil(($band_rows + $sram_height + $halo_y) / $row_height - 1e-6) * $row_height}]
+    set min_strip [expr {ceil(($band_rows + $sram_height + $sram_gap) / $row_height - 1e-6) * $row_height}]
     if {$achieved < $lowest && $strip <= $min_strip + 0.005} {
         pass [format "utilization %.1f%%, below %.0f%% because the strip is at its minimum of %.2f um: shortfall of %.1f points recorded" \
             [expr {100 * $achieved}] [expr {100 * $utilization}] $min_strip [expr {100 * ($utilization - $achieved)}]]
