@@ -385,32 +385,28 @@ release 1.0:
 Not signed off
 --------------
 
-The partition passes the sign-off command, in its whole run of run 010 and in
-its whole and release runs of release 1.0 (run 009), on the same layout. The
-top does not. Its whole run of run 010 is open on the die area goal alone,
-and the release run of release 1.0, which allows nothing open, failed on that
-goal alone.
+The partition passes the sign-off command, in its whole run of run 012 on the
+layout of release 1.0 with the fill of run 012. The top does not. Its whole run of run 012 passed 28 checks, DRC and LVS
+among them, with the die area goal open and the mutants failed, which the
+held testbench cannot yet raise (listed).
 
 =================================  ===========================  =============================================
 Item                               Figure                       Cause
 =================================  ===========================  =============================================
-Die area of ``hcl_top``            9,350,525 um2, goal          the FIFO SRAMs' pins need a band of 80 um
-                                   9,031,000 um2 (3.5% over)    under the partitions, where the goal's
-                                                                strip leaves room for about 25 um
-Top utilization at the floorplan   36.7%, planned 52%           the same band
+Die area of ``hcl_top``            9,201,087 um2, goal          about 500 nets cross the strip beside each
+                                   9,031,000 um2 (1.9% over)    FIFO SRAM's inner end, and the strips under
+                                                                59 rows left them short of tracks
+Top utilization at the floorplan   40.5%, planned 52%           the same strip
 =================================  ===========================  =============================================
 
 Other limits of the hand-off, outside what the sign-off command judges:
 
-- Flat timing across both levels passes with +0.052 ns of setup and +0.070
+- Flat timing across both levels passes with +0.051 ns of setup and +0.070
   ns of hold.
 - The sign-off command reads the flow's platform copy of the cell Liberty
   (revision 0.1.3). The top's routed repairs also read the kit's own copy,
-  revision 0.1.4, and flat timing read with it misses by 0.052 ns of setup
+  revision 0.1.4, and flat timing read with it misses by 0.121 ns of setup
   at the slow corner on one matrix input, with hold met.
-- The BIST broadcast has no register stage near the partitions and the
-  FIFO SRAMs. It meets its 3.5 ns budget into each partition as a repaired
-  buffer tree, with +0.195 ns at worst.
 - The flow holds ``rst_n`` to the partitions' pins to the period less the
   partition's clock latency, a target that the delivered constraints do not
   carry, because the partition's timing view cannot express it. The

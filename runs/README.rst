@@ -31,4 +31,11 @@ hcl_top   b8291ea  release        +0.071    0         +0.139     0         0    
 hcl_top   5dd8cf0  global route   -0.072    -0.072    +0.085     1,919     n/a      not read         006-top-floorplan.rst
 hcl_part  807352e  sign-off       +0.327    0         +0.070     0         0        812,349          010-kit-liberty.rst
 hcl_top   807352e  sign-off       +0.193    0         +0.086     0         0        563,683          010-kit-liberty.rst
+hcl_part  857df69  bench          n/a       n/a       n/a        n/a       n/a      n/a              011-partition-mutants.rst
+hcl_top   6baa445  global route   not read  not read  not read   failed    n/a      not read         012-top-area.rst
+hcl_top   28ef72a  global route   -0.584    -2.955    +0.083     2         n/a      not read         012-top-area.rst
+hcl_top   28ef72a  final          not read  not read  not read   0         43       not read         012-top-area.rst
+hcl_top   e1e2937  final          +0.223    0         +0.120     0         0        582,355          012-top-area.rst
+hcl_part  4cde3dc  sign-off       +0.327    0         +0.070     0         0        812,349          012-top-area.rst
+hcl_top   60d2282  sign-off       +0.154    0         +0.126     0         0        582,355          012-top-area.rst
 ========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
