@@ -199,7 +199,9 @@ flow. Run 012 records the work that answered them.
        partitions' late clocks.
      - moderate
      - The ECO swaps such delay cells for the lightest cell that keeps its
-       hold margin at every corner.
+       hold margin at every corner. Not met: with the matrix inputs repaired
+       against the delivered constraints (the next row), the miss grew to
+       -0.121 ns, and it stands in the pending list.
      - ``check-flat-timing-*_kit`` (run 012)
    * - The flow repaired the matrix inputs' hold 0.10 ns later than the
        delivered constraints, so its tree and ECO stages could leave them at

@@ -27,24 +27,28 @@ What changed
   data words cross the strip, since every word repeats that pair, and the
   controller asserts it. The assertion was seen to fail on a copy of the
   controller whose checkerboard word was ``0xaaaa_aaa8``.
-- The partition's metal fill keeps 0.45 um from its outline, as it does
-  from its own metal (0.66 um from the edge to the nearest fill, where it
-  had come to 0.21 um), so the top's 0.5 um ring round each partition is
-  gone.
+- The partition's fill on Metal2 to Metal5 keeps 0.45 um from its outline,
+  as it does from its own metal (measured on the signed-off GDS: 0.45 um
+  from the edge to the nearest fill, where it had come to 0.21 um), so the
+  top's 0.5 um ring round each partition is gone. Metal1 fill still reaches
+  0.21 um from the edge (see Metal1 density below).
 - Three rows above the partitions replace the seven, and the row along
   each partition's north and south edge is removed, since its rail would
-  lie on the outline. The two rows left hold the 433 matrix port buffers,
-  their diodes and the spares that cover them.
+  lie on the outline. The two rows left hold the matrix pins' buffers, the
+  hold buffers and delay cells on those paths, their diodes and the spares
+  that cover them (2,156 cells in the routed top).
 
 Trials
 ------
 
 Each trial ran from the floorplan through global route with the RTL and
-flow of commit 6baa445 or later, the partition of release 1.0 and pins
-planned for the outline. "Short" counts the gcell edges with more wires than
+flow of commit 6baa445 or later (d1 with release 1.0's RTL), the partition
+of release 1.0 and pins planned for the outline. "Short" counts the gcell edges with more wires than
 free tracks after the global route's repairs, which was 0 in release 1.0.
-Utilization is the cells' area at the floorplan (430,091 um2 with scan flops)
-over the strip less the SRAMs, by the floorplan check's rule.
+Utilization is the cells' area at the floorplan (430,091 um2 with scan
+flops, 414,062 um2 for d1) over the strip less the SRAMs, computed by hand
+by the floorplan check's rule. The check itself gave 40.5% on the kept
+outline's floorplan.
 
 =====  ======  =====  ==============================  ============  ==========  ============
 Trial  Strip   Band   Change                          Utilization   GRT WNS     Global route
@@ -96,8 +100,8 @@ the die, so it was dropped.
 Of the strips that passed global route, 57 rows with 10.45 um between each
 SRAM and the partitions (e8) left the fewest gcell edges short (2), and was
 routed in full at commit 28ef72a. Detailed routing ended clean after 41
-iterations (6,121 violations after the first), against 18 in release
-1.0. The final stage's first ECO round then rerouted 1,332 nets and left 43
+iterations, counting the reroutes after antenna repairs (6,121 violations
+after the first), against 18 counted alike in run 010. The final stage's first ECO round then rerouted 1,332 nets and left 43
 violations, 40 of them shorts on Metal5 and TopMetal1 over the two SRAMs, and
 the second round's extraction refused the shorted layout. The ECO's changes
 need the over-SRAM tracks that the route had used up, so the strip of 57 rows
@@ -192,9 +196,9 @@ Figure                     Partition                       Top
 =========================  ==============================  ================================
 Verdict                    ``SIGNOFF PASS``, 29 passed     ``SIGNOFF FAIL``, 28 passed,
                                                            goals open, mutants failed
-Setup, slow corner (ns)    +0.327                          +0.154 (release 1.0: +0.193)
-Hold, fast corner (ns)     +0.070                          +0.126 (release 1.0: +0.086)
-Static IR drop             0.049%                          0.610% (release 1.0: 0.588%)
+Setup, slow corner (ns)    +0.327                          +0.154 (run 010: +0.193)
+Hold, fast corner (ns)     +0.070                          +0.126 (run 010: +0.086)
+Static IR drop             0.049%                          0.610% (run 010: 0.588%)
 Mutants, all modules       27 of 30 (26 by the design's    25 of 30
                            bench alone)
 Die area (um2)             1,924,407                       9,201,087 (goal 9,031,000)
@@ -210,7 +214,9 @@ held testbench never does that. The levels' drops add to 0.824% at 1.25 times
 peak, against 2% (``make check-ir``). The own checks of scan, reset and BIST
 on the final netlists, the layout checks of both levels and the density check
 (every layer inside its window, Metal1 at 36.4%) passed, and ``make handoff``
-packed the set with the top's views checked against the layout.
+packed the set with the top's views checked against the layout. The layout
+checks found decap at 6.00% of the rows on both levels and the farthest cell
+140.1 um (partition) and 137.7 um (top) from a spare group, against 150 um.
 
 ::
 
@@ -242,8 +248,8 @@ path runs from ``mx_valid[10]`` through five ``buf_1`` hold buffers into
 against the delivered constraints, the tree stage's hold repair pads them
 for the partitions' clocks, which that stage sets 0.26 ns late for the
 growth that routing brings, and the ECO's swap left buffers where it
-removed delay cells. The fix named in the review, to repair those inputs'
-hold only once the partitions' clocks stand after routing, was not tried.
+removed delay cells. Repairing those inputs' hold only once the
+partitions' clocks stand after routing was not tried.
 
 Not done
 --------
@@ -256,6 +262,8 @@ Not done
   final stage renames the net.
 - The top's supply taps stand in its sign-off configuration as figures that
   must follow the outline by hand.
-- After the sign-off runs, a comment and the new ``sram_gap`` setting were
-  added to the top's settings, so the next ``make`` lays the top out once
-  more from its floorplan, with the same result expected but not yet seen.
+- After the top was laid out, a comment and the new ``sram_gap`` setting
+  were added to the top's settings, and the net rename in the final stage
+  changed the partition's final stage as well, whose views and GDS were not
+  made again. The next ``make`` therefore lays out the later stages of both
+  levels once more, with the same result expected but not yet seen.
