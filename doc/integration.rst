@@ -386,9 +386,10 @@ Not signed off
 --------------
 
 The partition passes the sign-off command, in its whole run of run 012 on the
-layout of release 1.0 with the fill of run 012. The top does not. Its whole run of run 012 passed 28 checks, DRC and LVS
-among them, with the die area goal open and the mutants failed, which the
-held testbench cannot yet raise (listed).
+layout of release 1.0 with the fill of run 012. The top does not. Its whole
+run of run 012 passed 28 checks, DRC and LVS among them, with the die area
+goal open and the mutants failed, which the held testbench cannot yet raise
+(listed).
 
 =================================  ===========================  =============================================
 Item                               Figure                       Cause

@@ -336,9 +336,10 @@ the two halves, and the band under the SRAM and the Metal5 tracks over it
 must carry them. Each FIFO SRAM brings 86 pins on 83 nets to its pin edge, as
 its BIST runs through its functional ports, and its 254 tied pins take one
 tie cell for each run of neighbouring pins of one value, in the row under the
-pins. The partitions' metal fill keeps its distance to metal from their
-outline, so the top's wires may run along the outline, and the row along each
-partition's edge is removed because its rail would lie on the outline.
+pins. The partitions' fill on Metal2 and above keeps its distance to metal
+from their outline, so the top's wires may run along the outline, and the row
+along each partition's edge is removed because its rail would lie on the
+outline.
 
 The strip of 51 rows that the outline goal leaves failed global route, and
 strips of 55 to 57 rows left the band short of tracks or failed in the ECO,
