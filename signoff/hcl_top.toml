@@ -20,6 +20,12 @@ lef = "$part/hcl_part.lef"
 gds = "$part/6_final.gds"
 lib = { slow = "$part/hcl_part_slow.lib", typical = "$part/hcl_part_typ.lib", fast = "$part/hcl_part_fast.lib" }
 
+# the design's bench never starts a BIST while a port still takes hits, which this bench sweeps
+[[extra_bench]]
+top = "hcl_bist_start_tb"
+files = ["rtl/hcl_pkg.sv", "rtl/hcl_region_pkg.sv", "rtl/hcl_sync.sv", "rtl/hcl_reset_sync.sv", "rtl/hcl_clock_gate.sv", "rtl/hcl_sram_2p.sv", "rtl/hcl_decode.sv", "rtl/hcl_window.sv", "rtl/hcl_neighbor_match.sv", "rtl/hcl_merge_queue.sv", "rtl/hcl_ring.sv", "rtl/hcl_region.sv", "rtl/hcl_ring_station.sv", "rtl/hcl_tmr_register.sv", "rtl/hcl_apply_ring.sv", "rtl/hcl_apply_core.sv", "rtl/hcl_snapshot_ring.sv", "rtl/hcl_snapshot_core.sv", "rtl/hcl_part_registers.sv", "rtl/hcl_part_output.sv", "rtl/hcl_bist_compare.sv", "rtl/hcl_part.sv", "rtl/hcl_edge_copy.sv", "rtl/hcl_border_compare.sv", "rtl/hcl_border_queue.sv", "rtl/hcl_event_builder.sv", "rtl/hcl_output_fifo.sv", "rtl/hcl_bist_controller.sv", "rtl/hcl_bist_stage.sv", "rtl/hcl_fifo_bist_stage.sv", "rtl/hcl_west_registers.sv", "rtl/hcl_east_registers.sv", "rtl/hcl_top.sv", "tb/hcl_model_pkg.sv", "tests/hcl_bist_start_tb.sv"]
+plusargs = ["+seed=1 +ports=1", "+seed=2 +ports=4 +stall=30"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hcl_top.sdc"]
