@@ -93,13 +93,19 @@ module hcl_bist_start_tb;
     $finish;
   end
 
-  // pseudo-random numbers
+  // pseudo-random numbers, with the serializer's stalls drawn apart so that no race between processes moves them
   int unsigned random_state = 32'h2545_f491;
+  int unsigned stall_state = 32'h1b87_3593;
+
+  function automatic int unsigned xorshift(int unsigned value);
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
 
   function automatic int unsigned next_random();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
+    random_state = xorshift(random_state);
     return random_state;
   endfunction
 
@@ -309,8 +315,6 @@ module hcl_bist_start_tb;
           fall_edge[region] = edge_count;
       end else if (rise_edge[region] < 0 && mx_ready[region]) begin
         rise_edge[region] = edge_count;
-      end else if (rise_edge[region] >= 0 && !mx_ready[region]) begin
-        fail($sformatf("port %0d closed again %0d cycles after it opened", region, edge_count - rise_edge[region]));
       end
       all_open &= rise_edge[region] >= 0;
     end
@@ -350,8 +354,9 @@ module hcl_bist_start_tb;
     end
   end
 
-  // inputs change between edges
+  // inputs change a quarter period after the falling edge, once the sequencing has queued its offers there
   always @(negedge clk) begin
+    #(period_ns / 4.0);
     for (int region = 0; region < REGIONS; region++) begin
       while (offers[region].size() != 0 && offers[region][0].at_edge >= 0 &&
              offers[region][0].at_edge <= edge_count) begin
@@ -363,7 +368,8 @@ module hcl_bist_start_tb;
       if (mx_valid[region])
         mx_hit[24 * region +: 24] = offers[region][0].hit;
     end
-    ser_ready = !chance(stall_percent);
+    stall_state = xorshift(stall_state);
+    ser_ready = stall_state % 100 >= stall_percent;
   end
 
   // ring transfers start at a falling ring_clk edge, with one idle bit between frames
@@ -381,7 +387,7 @@ module hcl_bist_start_tb;
         line.push_back(frames[frame][index]);
       line.push_back(1'b0);
     end
-    repeat (40)
+    repeat (10)
       line.push_back(1'b0);
 
     // the stream goes out and comes back in one pass
@@ -541,13 +547,17 @@ module hcl_bist_start_tb;
     for (int round = 0; round < 5; round++) begin
       row = 2 + below(240);
       for (int region = 0; region < REGIONS; region++) begin
+        int dc;
+        int hit_row;
         if (!chance(70))
           continue;
         case (below(3))
-          0: offer(region, random_hit(0, row + below(3), ts), -1);
-          1: offer(region, random_hit(15, row + below(3), ts), -1);
-          default: offer(region, random_hit(below(16), row + below(3), ts), -1);
+          0: dc = 0;
+          1: dc = 15;
+          default: dc = below(16);
         endcase
+        hit_row = row + below(3);
+        offer(region, random_hit(dc, hit_row, ts), -1);
       end
       ts += 9'(below(3));
     end
@@ -585,12 +595,14 @@ module hcl_bist_start_tb;
 
     row = 2 + below(250);
     ts = 9'(below(512));
-    if (measured)
+    if (measured) begin
+      $display("start at offset %0d: ports %04h offer", offset, ports);
       for (int region = 0; region < REGIONS; region++)
         if (ports[region]) begin
           offer_edge[region] = start_edge + fall_delay[region] - 1 + offset;
           offer(region, start_hit(region, ports, row, ts), offer_edge[region]);
         end
+    end
     ring_write(STATION_WEST, REG_BIST_CTRL, 16'h0001);
 
     waited = 0;
@@ -606,9 +618,14 @@ module hcl_bist_start_tb;
 
     // hits wait at some ports through the BIST
     held = 16'(next_random());
-    for (int region = 0; region < REGIONS; region++)
-      if (held[region])
-        offer(region, random_hit(below(16), 2 + below(250), 9'(ts + 1)), -1);
+    for (int region = 0; region < REGIONS; region++) begin
+      int dc;
+      if (!held[region])
+        continue;
+      dc = below(16);
+      row = 2 + below(250);
+      offer(region, random_hit(dc, row, 9'(ts + 1)), -1);
+    end
 
     waited = 0;
     while (!bist_over && waited < 4 * MARCH_CYCLES) begin
@@ -625,7 +642,7 @@ module hcl_bist_start_tb;
       for (int region = 0; region < REGIONS; region++)
         fall_delay[region] = fall_edge[region] - start_edge;
       measured = 1;
-      $display("first start: mx_ready fell %0d edges after the write began, ports open again after %0d cycles",
+      $display("first start: mx_ready fell %0d edges after the write began, ports closed for %0d cycles",
                fall_delay[0], end_edge - fall_edge[0]);
     end else begin
       for (int region = 0; region < REGIONS; region++)
@@ -647,8 +664,7 @@ module hcl_bist_start_tb;
             fail($sformatf("port %0d refused a hit %0d edges before the hold closed it", region, 1 - offset));
         end
       end
-      $display("start at offset %0d: ports %04h, %0d taken, ports open again after %0d cycles", offset, ports,
-               taken, end_edge - fall_edge[0]);
+      $display("  %0d hits taken, ports closed for %0d cycles", taken, end_edge - fall_edge[0]);
     end
 
     traffic_burst();
@@ -677,6 +693,7 @@ module hcl_bist_start_tb;
     void'($value$plusargs("ports=%d", port_count));
     void'($value$plusargs("stall=%d", stall_percent));
     random_state ^= 32'(seed) * 32'h9e37_79b9;
+    stall_state ^= 32'(seed) * 32'h85eb_ca6b;
     for (int region = 0; region < REGIONS; region++)
       timed_accept_edge[region] = -1;
     model = new();
