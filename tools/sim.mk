@@ -29,6 +29,11 @@ BENCH_FILES = -DHCL_PROBES -DFUNCTIONAL $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(patsubst rtl/%,$(RTL_DIR)/%,$(TOP_RTL)) $(MODEL_PKG) tb/hcl_tb.sv
 
+BIST_START_FILES = -DFUNCTIONAL $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(patsubst rtl/%,$(RTL_DIR)/%,$(TOP_RTL)) $(MODEL_PKG) tests/hcl_bist_start_tb.sv
+
 # $(call rtl_sim,RUN,BENCH,FILES,PLUSARGS)
 # the benches report mismatches without $error, so a run passes only on BENCH PASS as its last verdict
 rtl_sim = mkdir -p $(SIM_OUT) && \
@@ -42,7 +47,7 @@ rtl_sim = mkdir -p $(SIM_OUT) && \
 		echo "$${verdict:-no verdict}"; echo "$(1): FAIL (exit $$status)"; exit 1; fi; \
 	echo "$(1): passed"; }
 
-.PHONY: check-model check-probes bench-rtl
+.PHONY: check-model check-probes bench-rtl bench-bist-start
 
 check-model:
 	@$(call rtl_sim,model,hcl_model_tb,$(MODEL_PKG) tb/hcl_model_tb.sv)
@@ -55,3 +60,8 @@ check-probes:
 
 bench-rtl:
 	@$(call rtl_sim,bench,hcl_tb,$(BENCH_FILES),$(BENCH_PLUSARGS))
+
+# BIST starts while ports still accept hits, one port at a time and four ports with serializer stalls
+bench-bist-start:
+	@$(call rtl_sim,bist_start_1,hcl_bist_start_tb,$(BIST_START_FILES),+seed=1 +ports=1)
+	@$(call rtl_sim,bist_start_2,hcl_bist_start_tb,$(BIST_START_FILES),+seed=2 +ports=4 +stall=30)
