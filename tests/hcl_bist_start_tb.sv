@@ -635,6 +635,7 @@ module hcl_bist_start_tb;
     if (!bist_over) begin
       fail($sformatf("ports still closed %0d cycles after the BIST start", edge_count - start_edge));
       finish_run();
+      return;
     end
     watching = 0;
 
