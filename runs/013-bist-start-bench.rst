@@ -63,9 +63,10 @@ Run                             Ports per start           Hit records  Merge rec
                                 and 30% stalls
 ==============================  ========================  ===========  =============
 
-Each run simulates 489 us, in 2.7 s with Verilator as the sign-off builds
-it on an idle machine, and draws the same hits in the simulator. The random values are drawn
-outside argument lists, whose order of evaluation differs between the two.
+Each run simulates 489 us, in 2.7 s with Verilator as the sign-off builds it
+on an idle machine, and draws the same hits in the simulator. The random
+values are drawn outside argument lists, whose order of evaluation differs
+between the two.
 
 Unchanged design
 ----------------
