@@ -38,5 +38,6 @@ hcl_top   28ef72a  final          not read  not read  not read   0         43   
 hcl_top   e1e2937  final          +0.223    0         +0.120     0         0        582,355          012-top-area.rst
 hcl_part  4cde3dc  sign-off       +0.327    0         +0.070     0         0        812,349          012-top-area.rst
 hcl_top   60d2282  sign-off       +0.154    0         +0.126     0         0        582,355          012-top-area.rst
-hcl_top   ed13cfa  bench          n/a       n/a       n/a        n/a       n/a      n/a              013-bist-start-bench.rst
+hcl_top   9856cf4  bench          n/a       n/a       n/a        n/a       n/a      n/a              013-bist-start-bench.rst
+hcl_top   edfb442  final (t5)     +0.208    0         +0.091     0         0        583,079          014-kit-liberty-hold-padding.rst
 ========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
