@@ -223,8 +223,8 @@ now caught by the run with one port. The other survivors over all modules
 are 2, 12, 14 and 29 (``SEU_COUNT``), the four that the pending list names
 and run 005 explains, and those in control logic are 91, 92, 96, 101 and
 109. The mutant check fails only on the rule that a pending row under which
-nothing fails must be removed, so the row ``hcl_top:mutants`` must be taken
-out. A run at commit b823973, before the testbench ended its run at a BIST
+nothing fails must be removed, so the row ``hcl_top:mutants`` was taken
+out. A run at commit cc2fa11, before the testbench ended its run at a BIST
 that never ends, gave the same figures and the same survivors.
 
 Not run
