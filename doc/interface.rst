@@ -184,10 +184,11 @@ Idle limit
 ----------
 
 Each region counts the cycles in which its ``mx_valid`` is low, and restarts
-the count at every handshake. A BIST start also counts, since it holds the
-ports. A cycle with ``mx_valid`` high and ``mx_ready`` low does not count, so
-back-pressure never clears a window. When the count reaches ``idle_limit``,
-the region clears its window, its label table and its merge suppression, and
+the count at every handshake. Every cycle of a BIST hold counts, with
+``mx_valid`` high or low, since the hold closes the ports. Outside a hold, a
+cycle with ``mx_valid`` high and ``mx_ready`` low does not count, so back-
+pressure never clears a window. When the count reaches ``idle_limit``, the
+region clears its window, its label table and its merge suppression, and
 releases every hit in its ring. ``idle_limit`` must be set below the number of
 core cycles in 256 crossings. An ``idle_limit`` of 0 turns the idle clear off.
 
@@ -425,22 +426,22 @@ reloads the reset value of ``CONFIG``.
 BIST
 ----
 
-A BIST start, from ``BIST_CTRL``, makes the top raise ``bist_hold``. Every
-``mx_ready`` falls, the rings release all their hits, and the top waits until
-every partition reports ``bist_idle`` and its own queues, event builder and
-output FIFO are empty and the last word has been taken by the serializer.
-Then the top raises ``bist_mode`` and runs a March C- test, with a solid and
-then a checkerboard data background, on all eighteen SRAMs at once at the
-core clock: the ring SRAMs through their BIST ports and the output FIFO SRAMs
-through their functional ports, while the FIFO holds its own reads and
-writes. Each partition compares its own four SRAMs' read data with
-``bist_expect`` when ``bist_check`` is high, two cycles after the read was
-sent, and keeps a sticky failure bit for each SRAM. The top compares the two
-FIFO SRAMs itself. At the end the top pulses ``bist_clear``, which clears
+A BIST start, from ``BIST_CTRL``, makes the top raise ``bist_hold``. All
+sixteen ``mx_ready`` fall in the same cycle, the rings release all their hits,
+and the top waits until every partition reports ``bist_idle`` and its own
+queues, event builder and output FIFO are empty and the last word has been
+taken by the serializer. Then the top raises ``bist_mode`` and runs a March C-
+test, with a solid and then a checkerboard data background, on all eighteen
+SRAMs at once at the core clock: the ring SRAMs through their BIST ports and
+the output FIFO SRAMs through their functional ports, while the FIFO holds its
+own reads and writes. Each partition compares its own four SRAMs' read data
+with ``bist_expect`` when ``bist_check`` is high, two cycles after the read
+was sent, and keeps a sticky failure bit for each SRAM. The top compares the
+two FIFO SRAMs itself. At the end the top pulses ``bist_clear``, which clears
 windows, label tables, ring pointers, merge queues and suppression as a core
 reset does, while the configuration and the failure bits are kept.
-``bist_mode`` and ``bist_hold`` then fall, and the ports open. The failure
-bits are read through a snapshot.
+``bist_mode`` and ``bist_hold`` then fall, and the ports open, again all in
+the same cycle. The failure bits are read through a snapshot.
 
 The top drives every partition's BIST inputs from registers beside the
 partition and registers ``bist_idle`` and ``bist_fail`` once more before its
