@@ -186,9 +186,9 @@ Idle limit
 Each region counts the cycles in which its ``mx_valid`` is low, and restarts
 the count at every handshake. Every cycle of a BIST hold counts, with
 ``mx_valid`` high or low, since the hold closes the ports. Outside a hold, a
-cycle with ``mx_valid`` high and ``mx_ready`` low does not count, so back-
-pressure never clears a window. When the count reaches ``idle_limit``, the
-region clears its window, its label table and its merge suppression, and
+cycle with ``mx_valid`` high and ``mx_ready`` low does not count, so
+back-pressure never clears a window. When the count reaches ``idle_limit``,
+the region clears its window, its label table and its merge suppression, and
 releases every hit in its ring. ``idle_limit`` must be set below the number of
 core cycles in 256 crossings. An ``idle_limit`` of 0 turns the idle clear off.
 
