@@ -201,8 +201,11 @@ flow. Run 012 records the work that answered them.
      - The ECO swaps such delay cells for the lightest cell that keeps its
        hold margin at every corner. Not met: with the matrix inputs repaired
        against the delivered constraints (the next row), the miss grew to
-       -0.121 ns, and it stands in the pending list.
-     - ``check-flat-timing-*_kit`` (run 012)
+       -0.121 ns, and it stands in the pending list. Removing the hold
+       repair's excess padding after each ECO round passed the matrix inputs
+       but left the top's own event builder paths short with that revision,
+       so the flow was kept.
+     - ``check-flat-timing-*_kit`` (runs 012 and 014)
    * - The flow repaired the matrix inputs' hold 0.10 ns later than the
        delivered constraints, so its tree and ECO stages could leave them at
        -0.05 ns.
