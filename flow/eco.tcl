@@ -13,6 +13,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
 # delay cells with hold to spare on paths short of setup; each takes the smallest of the lighter cells that
 # keeps its hold margin at every corner loaded, and stays as it was where none does
 set lighter_masters [lmap name $hold_cell_swaps {lindex [get_lib_cells */$name] 0}]
@@ -37,8 +40,43 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_dlygate*"] {
 }
 puts "eco round $eco_round: $swapped delay cells swapped for lighter cells"
 
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+# hold buffers on paths short of setup, where the hold that stays without the buffer's fastest delay keeps the
+# margin; the hold repair pads every path into a partition whose pins fall short, and the tree stage padded them
+# for clocks that routing did not make as late
+set removed_pins {}
+set removed 0
+# each found again by name, after the removals before it
+foreach name [lmap cell [get_cells -filter "name =~ hold*"] {get_name $cell}] {
+    set cell [get_cells $name]
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $input] != 1 || [get_property $output slack_max] >= $hold_cell_setup_limit} {
+        continue
+    }
+    set delay 0.0
+    foreach edge {rise fall} {
+        set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+    }
+    if {[get_property $output slack_min] - $delay < $eco_hold_margin} {
+        continue
+    }
+    # the pins on both sides, to find the joined net for rerouting
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach pin [$net getITerms] {
+            if {[[$pin getInst] getName] ne $name} {
+                lappend removed_pins [list [[$pin getInst] getName] [[$pin getMTerm] getName]]
+            }
+        }
+    }
+    remove_buffers $name
+    incr removed
+}
+puts "eco round $eco_round: $removed hold buffers removed"
+
 # the round's buffers may drive long wires that no later repair sees
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
@@ -52,6 +90,15 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach pin $removed_pins {
+    set inst [$block findInst [lindex $pin 0]]
+    if {$inst ne "NULL"} {
+        set net [[$inst findITerm [lindex $pin 1]] getNet]
+        if {$net ne "NULL"} {
             dict set touched [$net getName] $net
         }
     }

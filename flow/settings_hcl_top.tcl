@@ -102,7 +102,10 @@ set part_clock_routed_growth 0.26
 set part_reset_margin 0.2
 set hold_uncertainty 0.05
 set sram_hold_margin 0.10
-set input_hold_margins {}
+# flat timing takes the matrix inputs' budget later than the top does (0.18 ns at slow on mx_valid[10] in run
+# 014), so their setup into the partitions is shorter there and their hold longer; the repairs read their hold
+# 0.025 ns later than the delivered constraints, so that the eco can trade more of their padding for that setup
+set input_hold_margins {{mx_valid[*] mx_hit[*]} -0.025}
 # flat timing takes the scan outputs' budget at the register nearest the mean arrival of both levels' registers,
 # and read their hold about 0.19 ns tighter than the top does, so the top's chain outputs keep that margin
 set top_chain_outputs [lmap chain [dict get $scan_chains clk] {string cat scan_out\[$chain\]}]
@@ -122,9 +125,11 @@ set routed_setup_margin 0.35
 set routed_hold_margin 0.10
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
-set eco_rounds 2
-# the tree stage sets the partitions' clocks late by the growth above, so its hold repair pads paths into them
-# for skew that routing takes back; the eco swaps such delay cells for lighter ones where setup is short
+# no repair judges the last round's reroute, which a third round keeps to fewer nets
+set eco_rounds 3
+# the tree stage sets the partitions' clocks late by the growth above, and the hold repair pads every path into a
+# partition whose pins fall short, so where setup is short the eco swaps delay cells for lighter ones and removes
+# hold buffers that the margin does not need
 set hold_cell_setup_limit 0.40
 set hold_cell_swaps {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set antenna_margin 30
