@@ -175,17 +175,25 @@ partitions' pins to the period less that latency and 0.2 ns. Flat timing
 across both levels, with the levels' netlists and sign-off's extractions, is
 the figure that judges the result.
 
-Flat timing reads the port budgets at the register nearest the mean arrival
-of both levels' registers, which lies about 0.14 ns later than the top's own
-at the slow corner and 0.12 ns later at the fast one (run 010). The flow
-therefore holds the top's own scan chain outputs to 0.30 ns of hold. The
-flow's hold repairs read the matrix inputs as the delivered constraints do,
-with each stage's own margin on top, and every stage reports its worst hold
-against the delivered constraints alone (``hold_sdc_wns_ns`` in the stage
-summary). Delay cells that the tree stage adds for the partitions' late
-clocks, which routing takes back, are swapped by the ECO for the lightest
-cell (a buffer or a smaller delay cell) that keeps the ECO's hold margin at
-every corner, wherever their path is short of setup.
+Flat timing reads the port budgets at the register nearest the mean arrival of
+both levels' registers, which lies about 0.14 ns later than the top's own at
+the slow corner and 0.12 ns later at the fast one (run 010). The flow
+therefore holds the top's own scan chain outputs to 0.30 ns of hold. On the
+matrix inputs the same offset shortens setup into the partitions, by 0.18 ns
+on ``mx_valid[10]`` at the slow corner in run 014, and lengthens hold. The
+flow's hold repairs therefore read the matrix inputs' hold 0.025 ns later than
+the delivered constraints, with each stage's own margin on top, so that each
+repair leaves them at least 0.025 ns clear of the delivered constraints. Every
+stage reports its worst hold against the delivered constraints alone
+(``hold_sdc_wns_ns`` in the stage summary). The hold repair pads every path
+into a partition once any of its pins falls short, and the tree stage pads for
+the partitions' late clocks, which routing takes back. Each ECO round
+therefore ends, after its own hold repair, by swapping delay cells for the
+lightest cell (a buffer or a smaller delay cell) that keeps the ECO's hold
+margin at every corner, and by removing hold buffers whose fastest delay the
+margin does not need, wherever their path is short of setup. The ECO runs
+three rounds, so that the reroute of the last, which no repair judges, stays
+small.
 
 Resets
 ~~~~~~
