@@ -4,11 +4,11 @@ Hold padding on the matrix inputs
 Flat timing read with the kit's own cell Liberty (revision 0.1.4) still
 misses setup in ``func`` at the slow corner (-0.121 ns in run 012). This run
 looked at where the matrix inputs' padding comes from and tried to trade it
-for setup in the top's ECO. None of the trials closed the check, so the flow
-of release 1.1 is unchanged and the item stays listed.
+for setup in the top's ECO. Trial t7 passed all eight flat runs at the final
+stage, and the flow takes it (commit 33147b4).
 
 Every trial reran the top's final stage, or the top from its floorplan, on
-the layout that run 012 and release 1.1 share (commit edfb442). The flat
+the layout of run 012, rebuilt from commit edfb442 in run 015. The flat
 figures below read the flow's extraction scaled as sign-off scales it
 (capacitance times 1.12 and 0.88), which gives -0.141 ns where sign-off's own
 extraction gave -0.121 ns on the same layout.
@@ -56,6 +56,8 @@ t3     removal after the round's hold repair                +0.014       -0.111 
 t4     t3 with the delay cell swap after the hold repair    +0.127       -0.045       +0.048
 t5     t4 with t2's matrix input margin                     +0.109       -0.033       +0.051
 t6     t5 with the ECO's setup margin at 0.12 ns (0.05)     +0.011       -0.076       +0.051
+t7     t5 with a third ECO round                            +0.173       +0.046       +0.051
+t8     t4 with a third ECO round                            +0.114       -0.058       +0.051
 =====  ===================================================  ===========  ===========  =============
 
 The removal takes each buffer named by the hold repair on a path whose setup
@@ -99,13 +101,23 @@ The core of t4's change to the ECO round, after ``repair_timing -hold``::
         }
     }
 
-What stays open
+The third round
 ---------------
 
-The listed row ``own_flat_timing_kit_liberty`` stays. Closing it needs both
-the trade of t4 or t5 and a faster event builder path at the kit's slow
-corner, whose data path (about 6.5 ns from the queue's count register to the
-builder's write data in t5) leaves no room for the kit revision's 3% slower
-cells.
-None of the trials was signed off or taken into release 1.1, and the shift
-mode's flat runs were not read for them.
+Each round's reroute moves wires that the round did not judge, and the last
+round's reroute is judged by no repair at all. A third round reran the
+repairs on the second round's result and rerouted 163 nets, against 261 in
+the second round of t5. In t7 all eight flat runs pass::
+
+    func  slow      setup +0.173   hold +0.313      shift slow      setup +5.939
+    func  slow_kit  setup +0.046   hold +0.280      shift slow_kit  setup +5.918
+    func  fast      hold  +0.074                    shift fast      hold  +0.074
+    func  fast_kit  hold  +0.051                    shift fast_kit  hold  +0.051
+
+The top's own timing against the delivered constraints, on the same scaled
+extraction, reads +0.129 ns of setup and +0.122 ns of hold with sign-off's
+Liberty, and +0.046 ns and +0.027 ns with the kit's revision. Without the
+matrix inputs' later hold target (t8), ``mx_valid[10]`` still missed by
+0.058 ns, so the flow takes t7 whole: the later target of 0.025 ns on the
+matrix inputs' hold, the swap and the removal after each round's hold repair,
+and three rounds. The whole top was rebuilt with it and signed off in run 016.
