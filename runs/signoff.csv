@@ -18,16 +18,16 @@ hcl_part,wire_length_um,2.85679e+06
 hcl_top,bench_clustered_hits_per_cycle,1.13
 hcl_top,bench_hits_per_cycle,2
 hcl_top,bench_records_per_cycle,2
-hcl_top,cell_area_um2,582355
+hcl_top,cell_area_um2,583455
 hcl_top,core_area_um2,9.14282e+06
 hcl_top,die_area_um2,9.20109e+06
 hcl_top,excepted_endpoints,2058
 hcl_top,exceptions,8
-hcl_top,hold_slack_ns,0.125738
+hcl_top,hold_slack_ns,0.126421
 hcl_top,max_delays_ns,47.5
 hcl_top,period_ns,7.5
-hcl_top,power_mw,167.157
-hcl_top,setup_slack_ns,0.154052
+hcl_top,power_mw,167.137
+hcl_top,setup_slack_ns,0.197777
 hcl_top,synth_cells,18065
 hcl_top,timed_endpoints,23456
-hcl_top,wire_length_um,2.7411e+06
+hcl_top,wire_length_um,2.73354e+06
