@@ -145,7 +145,8 @@ Review of release 1.0
 
 Release 1.0 and the build that followed it were read against the
 requirements, and the cases below were worked through the layout and the
-flow. Run 012 records the work that answered them.
+flow. Runs 011 to 016 record the work that answered them, and run 016 the
+build of release 1.1 that carries the answers.
 
 .. list-table::
    :header-rows: 1
@@ -198,21 +199,24 @@ flow. Run 012 records the work that answered them.
        behind a 0.64 ns delay cell that the tree stage had added for the
        partitions' late clocks.
      - moderate
-     - The ECO swaps such delay cells for the lightest cell that keeps its
-       hold margin at every corner. Not met: with the matrix inputs repaired
-       against the delivered constraints (the next row), the miss grew to
-       -0.121 ns, and it stands in the pending list. Removing the hold
-       repair's excess padding after each ECO round passed the matrix inputs
-       but left the top's own event builder paths short with that revision,
-       so the flow was kept.
-     - ``check-flat-timing-*_kit`` (runs 012 and 014)
+     - Each ECO round ends, after its hold repair, by swapping such delay
+       cells for the lightest cell that keeps the hold margin at every corner
+       and by removing hold buffers that the margin does not need, wherever
+       setup is short. The repairs read the matrix inputs' hold 0.025 ns
+       later than the delivered constraints, and the ECO runs three rounds.
+       All eight flat runs pass (kit Liberty: +0.107 ns setup, +0.048 ns
+       hold).
+     - ``check-flat-timing-*_kit`` (runs 014 and 016)
    * - The flow repaired the matrix inputs' hold 0.10 ns later than the
        delivered constraints, so its tree and ECO stages could leave them at
        -0.05 ns.
      - moderate
-     - The offset is gone, and every stage reports its hold against the
-       delivered constraints alone.
-     - ``hold_sdc_wns_ns`` in each stage summary (run 012)
+     - The offset became 0.025 ns, which the repairs' own margin of 0.05 ns
+       covers, so that each repair leaves these inputs at least 0.025 ns
+       clear of the delivered constraints, and every stage reports its hold
+       against the delivered constraints alone (+0.025 ns after the tree,
+       +0.091 ns at the end in run 016).
+     - ``hold_sdc_wns_ns`` in each stage summary (runs 012 and 016)
    * - The hand-off set lacked the spare-cell map, the IR and density
        figures, the scan and BIST results and the top's own views.
      - moderate

@@ -192,27 +192,27 @@ specification's section Power.
 The static drop below was read by the sign-off command with the power of
 the testbench's ``workload`` run, in which all sixteen matrix ports burst
 and the output runs at full rate. The density is that of the merged GDS of
-the top against the kit's global windows. Both come from run 010, whose
-partition equals that of release 1.0.
+the top against the kit's global windows. Both come from run 016, the build of
+release 1.1.
 
 ==========================  ============  ============  ================
 Figure                      ``hcl_part``  ``hcl_top``   Both levels
 ==========================  ============  ============  ================
-Power                       32.7 mW       166.0 mW
-Static drop at peak         0.049%        0.588%        0.637%
-Static drop at 1.25 x peak  0.061%        0.734%        0.796% (max 2%)
+Power                       32.7 mW       167.1 mW
+Static drop at peak         0.049%        0.610%        0.659%
+Static drop at 1.25 x peak  0.061%        0.763%        0.824% (max 2%)
 ==========================  ============  ============  ================
 
 ==========  =======  ============
 Layer       Density  Window
 ==========  =======  ============
 Metal1      36.4%    35% to 60%
-Metal2      38.5%    35% to 60%
-Metal3      39.5%    35% to 60%
-Metal4      49.5%    35% to 60%
-Metal5      48.8%    35% to 60%
+Metal2      37.8%    35% to 60%
+Metal3      39.0%    35% to 60%
+Metal4      49.0%    35% to 60%
+Metal5      48.6%    35% to 60%
 TopMetal1   37.9%    25% to 70%
-TopMetal2   39.7%    25% to 70%
+TopMetal2   39.3%    25% to 70%
 ==========  =======  ============
 
 Keep-outs and layers
@@ -259,12 +259,13 @@ partition's views. It then runs the sign-off command whole on eight cores,
 first on the partition and then on the top with the partition from
 ``build/hcl_part``, and last ``make own-checks``. Both sign-off runs write
 their figures to ``runs/signoff.csv``. Each of the three steps runs even when
-one before it has failed, and their output is kept in ``build/release/``.
-The target ends with the verdict of each step, which is the ``SIGNOFF`` line
-of each run and the last line of the own checks. It fails when a step fails
-or leaves no verdict. An ``OPEN`` verdict does not fail it, because every
-check that failed is then listed as pending. A rebuild from the RTL with both
-runs took 128 minutes in run 009 and 164 in run 010.
+one before it has failed, and their output is kept in ``build/release/``. The
+target ends with the verdict of each step, which is the ``SIGNOFF`` line of
+each run and the last line of the own checks. It fails when a step fails or
+leaves no verdict. An ``OPEN`` verdict does not fail it, because every check
+that failed is then listed as pending. A rebuild from the RTL with both runs
+took 128 minutes in run 009 and 164 in run 010. In run 016 both layouts took
+14 minutes and ``make signoff`` on them 66.
 
 ``make release`` runs the sign-off command with its release bars on both
 levels. It must follow ``make signoff`` on the same layouts, because a
@@ -368,8 +369,7 @@ tie_nets     ``pin=net`` for every pin on a tie net, the nets to cut
 The grid pitch is the widest gap from a group's centre to that of its
 nearest neighbour, along x or y. The farthest logic cell is measured from
 its centre to the nearest group centre. The summary, as the script printed
-it from the build of run 010 (commit 807352e), whose partition equals that of
-release 1.0:
+it from the build of run 016 (commit 4199694, release 1.1):
 
 ::
 
@@ -378,18 +378,19 @@ release 1.0:
     hcl_part: farthest of 46,186 logic cells 140.1 um from a group (rebuffer1163)
     hcl_part: every spare input but the flops' clock is on a tie net
     hcl_top: 96 groups of 9 spare cells and 9 tie cells, 1728 cells in all
-    hcl_top: grid pitch 176.4 um, widest gap from a group to its nearest
-    hcl_top: farthest of 27,429 logic cells 138.8 um from a group (load_slew10373)
+    hcl_top: grid pitch 176.7 um, widest gap from a group to its nearest
+    hcl_top: farthest of 28,383 logic cells 137.7 um from a group (clkbuf_0_ring_clk)
     hcl_top: every spare input but the flops' clock is on a tie net
 
 Not signed off
 --------------
 
-The partition passes the sign-off command, in its whole run of run 012 on the
-layout of release 1.0 with the fill of run 012. The top does not. Its whole
-run of run 012 passed 28 checks, DRC and LVS among them, with the die area
-goal open and the mutants failed, which the held testbench cannot yet raise
-(listed).
+The partition passes the sign-off command, in its whole run and its release
+run of run 016, the build of release 1.1. The top does not. Its whole run of
+run 016 passed 29 checks, DRC and LVS among them, and is open on its die area
+goal alone. Its release run also fails on its mutants, because a release
+counts the design's testbench alone (25 of 30), which is held for release 1.1,
+while the whole run also counts the BIST start testbench (26 of 30).
 
 =================================  ===========================  =============================================
 Item                               Figure                       Cause
@@ -402,12 +403,12 @@ Top utilization at the floorplan   40.5%, planned 52%           the same strip
 
 Other limits of the hand-off, outside what the sign-off command judges:
 
-- Flat timing across both levels passes with +0.051 ns of setup and +0.070
+- Flat timing across both levels passes with +0.188 ns of setup and +0.070
   ns of hold.
 - The sign-off command reads the flow's platform copy of the cell Liberty
   (revision 0.1.3). The top's routed repairs also read the kit's own copy,
-  revision 0.1.4, and flat timing read with it misses by 0.121 ns of setup
-  at the slow corner on one matrix input, with hold met.
+  revision 0.1.4, and flat timing read with it passes with +0.107 ns of
+  setup and +0.048 ns of hold.
 - The flow holds ``rst_n`` to the partitions' pins to the period less the
   partition's clock latency, a target that the delivered constraints do not
   carry, because the partition's timing view cannot express it. The

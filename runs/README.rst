@@ -40,4 +40,11 @@ hcl_part  4cde3dc  sign-off       +0.327    0         +0.070     0         0    
 hcl_top   60d2282  sign-off       +0.154    0         +0.126     0         0        582,355          012-top-area.rst
 hcl_top   9856cf4  bench          n/a       n/a       n/a        n/a       n/a      n/a              013-bist-start-bench.rst
 hcl_top   edfb442  final (t5)     +0.208    0         +0.091     0         0        583,079          014-kit-liberty-hold-padding.rst
+hcl_top   33147b4  final (t7)     +0.250    0         +0.091     0         0        583,455          014-kit-liberty-hold-padding.rst
+hcl_part  edfb442  sign-off       +0.327    0         +0.070     0         0        812,349          015-clean-rebuild.rst
+hcl_top   edfb442  sign-off       +0.154    0         +0.126     0         0        582,355          015-clean-rebuild.rst
+hcl_part  edfb442  release        +0.327    0         +0.070     0         0        812,349          015-clean-rebuild.rst
+hcl_top   edfb442  release        +0.154    0         +0.126     0         0        582,355          015-clean-rebuild.rst
+hcl_part  4199694  sign-off       +0.327    0         +0.070     0         0        812,349          016-release-1.1.rst
+hcl_top   4199694  sign-off       +0.198    0         +0.126     0         0        583,455          016-release-1.1.rst
 ========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
