@@ -47,4 +47,6 @@ hcl_part  edfb442  release        +0.327    0         +0.070     0         0    
 hcl_top   edfb442  release        +0.154    0         +0.126     0         0        582,355          015-clean-rebuild.rst
 hcl_part  4199694  sign-off       +0.327    0         +0.070     0         0        812,349          016-release-1.1.rst
 hcl_top   4199694  sign-off       +0.198    0         +0.126     0         0        583,455          016-release-1.1.rst
+hcl_part  4199694  release        +0.327    0         +0.070     0         0        812,349          016-release-1.1.rst
+hcl_top   4199694  release        +0.198    0         +0.126     0         0        583,455          016-release-1.1.rst
 ========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
