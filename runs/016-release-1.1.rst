@@ -5,17 +5,20 @@ Release 1.1 is commit 4199694, tagged ``release-1.1``. Against run 015's
 build of commit edfb442 it carries run 014's ECO (t7), which closes flat
 timing with the kit's own cell Liberty, and run 013's BIST start testbench
 in the top's sign-off configuration. The partition's flow and RTL are
-unchanged, and its layout equals release 1.0's.
+unchanged, and its routed layout equals release 1.0's, with run 012's fill.
 
-Both levels were rebuilt in a clean clone of the release commit with an
-empty build folder. The layouts were built first (``make route-part
-views-part gds-part``, then ``make route-top gds-top views-top``, 14 minutes
-in all), and ``make signoff`` found them current and ran both whole sign-off
-runs, the check of the top's views and the own checks (66 minutes). ``make
-handoff`` and ``make release`` followed in the same clone. The sign-off runs'
-record rewrote the top's figures in ``runs/signoff.csv``, which is committed
-with this run, so the release runs and ``make handoff`` saw that one file
-changed from the commit.
+Both levels were rebuilt in a clean clone with an empty build folder. The
+clone was made at commit 33147b4, the ECO's commit, and brought forward to
+the release commit while the partition was being laid out. The commits
+between change only the specification, run 014's record and the pending list.
+The layouts were built first (``make route-part views-part gds-part``, then
+``make route-top gds-top views-top``, 14 minutes in all), and ``make
+signoff`` on the release commit found them current and ran both whole
+sign-off runs, the check of the top's views and the own checks (66 minutes).
+``make handoff`` and ``make release`` followed in the same clone. The
+sign-off runs' record rewrote the top's figures in ``runs/signoff.csv``,
+which is committed with this run, so the release runs and ``make handoff``
+saw that one file changed from the commit.
 
 Results
 -------
