@@ -217,15 +217,15 @@ Mutants, with the extra bench         25 of 30, 15 of 20  26 of 30, 15 of 20
 Mutants counted at a release          25 of 30, 15 of 20  25 of 30, 15 of 20
 ====================================  ==================  ==================
 
-The first figure of each pair counts the draw over all modules and the
-second the draw in control logic, against bars of 26 and 14. Survivor 15 is
-now caught by the run with one port. The other survivors over all modules
-are 2, 12, 14 and 29 (``SEU_COUNT``), the four that the pending list names
-and run 005 explains, and those in control logic are 91, 92, 96, 101 and
-109. The mutant check fails only on the rule that a pending row under which
-nothing fails must be removed, so the row ``hcl_top:mutants`` was taken
-out. A run at commit cc2fa11, before the testbench ended its run at a BIST
-that never ends, gave the same figures and the same survivors.
+The first figure of each pair counts the draw over all modules and the second
+the draw in control logic, against bars of 26 and 14. Survivor 15 is now
+caught by the run with one port. The other survivors over all modules are 2,
+12, 14 and 29 (``SEU_COUNT``), the four that run 005 explains, and those in
+control logic are 91, 92, 96, 101 and 109. The mutant check fails only on the
+rule that a pending row under which nothing fails must be removed, so the row
+``hcl_top:mutants`` was taken out. A run at commit cc2fa11, before the
+testbench ended its run at a BIST that never ends, gave the same figures and
+the same survivors.
 
 Not run
 -------
