@@ -33,14 +33,14 @@ So the path needs about 0.18 ns more setup at the top than the top's own
 constraints ask for, and its hold has about 0.07 ns to spare at the top's
 margin of 0.05 ns.
 
-Each round of the top's ECO first repairs setup and then hold. The hold
-repair counts every partition as one endpoint, so that in the first round it
-found 4 endpoints with hold violations and inserted 529 hold buffers, on
-paths into the partitions whose own hold was already above the margin. On
-``mx_valid[11]`` the first round left four buffers with +0.052 ns of hold,
-and the second round's repair added two more (+0.105 ns). The ECO's swap of
-delay cells for lighter ones ran before these repairs, so that the repair
-padded the paths again after it.
+Each round of the top's ECO first repairs setup and then hold. In the first
+round the hold repair reported 4 endpoints with hold violations, as many as
+there are partitions, which suggests that it counts each partition as one
+endpoint, and inserted 529 hold buffers. Some went on paths whose own hold
+was above the margin: ``mx_valid[11]`` had four buffers and +0.052 ns of hold
+when the first round began, and two more buffers and +0.105 ns when the
+second began. The ECO's swap of delay cells for lighter ones ran before these
+repairs, so that the repair padded the paths again after it.
 
 Trials
 ------
