@@ -185,15 +185,15 @@ flow's hold repairs therefore read the matrix inputs' hold 0.025 ns later than
 the delivered constraints, with each stage's own margin on top, so that each
 repair leaves them at least 0.025 ns clear of the delivered constraints. Every
 stage reports its worst hold against the delivered constraints alone
-(``hold_sdc_wns_ns`` in the stage summary). The hold repair pads every path
-into a partition once any of its pins falls short, and the tree stage pads for
-the partitions' late clocks, which routing takes back. Each ECO round
-therefore ends, after its own hold repair, by swapping delay cells for the
-lightest cell (a buffer or a smaller delay cell) that keeps the ECO's hold
-margin at every corner, and by removing hold buffers whose fastest delay the
-margin does not need, wherever their path is short of setup. The ECO runs
-three rounds, so that the reroute of the last, which no repair judges, stays
-small.
+(``hold_sdc_wns_ns`` in the stage summary). The hold repair also pads paths
+into a partition whose own hold already meets the margin (run 014), and the
+tree stage pads for the partitions' late clocks, which routing takes back.
+Each ECO round therefore ends, after its own hold repair, by swapping delay
+cells for the lightest cell (a buffer or a smaller delay cell) that keeps the
+ECO's hold margin at every corner, and by removing hold buffers whose fastest
+delay the margin does not need, wherever their path is short of setup. The ECO
+runs three rounds, so that the reroute of the last, which no repair judges,
+stays small.
 
 Resets
 ~~~~~~
