@@ -89,3 +89,7 @@ foreach {key pattern} {0 {^g_bist_stage\\?\[0\\?\]\.u_stage\.} 1 {^g_bist_stage\
     puts [format "bist stage %s: %d registers at x %.1f um, %d rows" $key [llength $registers] \
         [expr {double($x_target) / $dbu}] [expr {$row_index + 1}]]
 }
+
+if {[info exists fifo_read_registers]} {
+    source [file dirname [info script]]/fifo_read_registers.tcl
+}

@@ -42,8 +42,18 @@ set_io_pin_constraint -pin_names [ports_matching $block {ser_*}] \
 set_io_pin_constraint -pin_names [ports_matching $block {clk rst_n scan_* test_mode}] \
     -region bottom:[expr {$centre - 1200}]-[expr {$centre + 1200}]
 
-# register ring
-set_io_pin_constraint -pin_names [ports_matching $block {ring_clk ring_rst_n ring_in}] -region left:*
-set_io_pin_constraint -pin_names ring_out -region right:*
+# register ring, at the ends above the fifo srams
+set ring_low 0
+set ring_high $die_height
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        set ring_low [expr {max($ring_low, double([$box yMax]) / $dbu + 10)}]
+    } elseif {[[$inst getMaster] getName] eq $part_master} {
+        set ring_high [expr {min($ring_high, double([$box yMin]) / $dbu - 5)}]
+    }
+}
+set_io_pin_constraint -pin_names [ports_matching $block {ring_clk ring_rst_n ring_in}] -region left:$ring_low-$ring_high
+set_io_pin_constraint -pin_names ring_out -region right:$ring_low-$ring_high
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks

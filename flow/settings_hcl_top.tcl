@@ -1,28 +1,28 @@
 # floorplan
 set utilization 0.52
-set die_size {5647.68 1629.18}
+set die_size {5647.68 1591.38}
 set core_margin {4.80 3.78}
 set part_master hcl_part
 set part_channel 29.76
-# the band under each fifo sram carries the nets of its pin edge and the wires that pass the sram; the goal's
-# strip of 51 rows failed global route, strips of 55 and 56 rows left the band short of tracks, and a strip of
-# 57 rows routed but its eco left shorts over the srams
-set fifo_band 66.0
-# space between each fifo sram and the partitions, where the partitions' pins above the sram turn aside; it holds
-# no row, since a lone row there is cut, and the two rows of a wider gap drew logic under those pins
-set sram_gap 14.23
+# the fifo srams lie at the strip's two ends on the south edge with their pins up, so that the strip's traffic
+# between the partitions and the event builder no longer passes them; the band over each sram holds its read
+# registers and ties and the partitions' pins that turn aside above it, and keeps the 40 um of logic rows that
+# the plan gives a fifo sram's pin side, which sets the strip at 49 rows
+set fifo_band 40.0
+# the srams sit on the core's south edge, with nothing on their far side
+set sram_gap 0.0
 # three rows above the partitions, of which the two clear of the row along their edge hold the matrix pins'
 # buffers, their diodes and spares
 set north_band 11.34
 
 # macro places: kind, index, lower left corner and orientation
 set macro_places {
-    {part 0 4.80 226.80 R0}
-    {part 1 1421.76 226.80 R0}
-    {part 2 2838.72 226.80 R0}
-    {part 3 4255.68 226.80 R0}
-    {sram 0 1670.88 75.60 R0}
-    {sram 1 3274.08 75.60 R0}
+    {part 0 4.80 189.00 R0}
+    {part 1 1421.76 189.00 R0}
+    {part 2 2838.72 189.00 R0}
+    {part 3 4255.68 189.00 R0}
+    {sram 0 4.80 3.78 MX}
+    {sram 1 4939.68 3.78 MX}
 }
 set macro_halo {10.0 5.0}
 set min_row_width 14.0
@@ -68,6 +68,7 @@ set cap_margin 15
 set place_density 0.65
 # width of the block of rows that holds each bist stage's registers
 set bist_stage_width 60.0
+set fifo_read_registers 1
 set setup_margin 0.0
 
 # timing corners: wire rc scaled as the extraction corners
