@@ -92,7 +92,10 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {![$master isFiller] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
-        set cell_area [expr {$cell_area + [area_um2 [$inst getBBox]]}]
+        # decap and antenna diodes are physical cells, left out of utilization as at the floorplan
+        if {![regexp {^sg13g2_(decap|antenna)} [$master getName]]} {
+            set cell_area [expr {$cell_area + [area_um2 [$inst getBBox]]}]
+        }
         lappend cells $inst
     }
 }
@@ -246,13 +249,15 @@ foreach inst $macros {
         set part_bottom [expr {min($part_bottom, [[$inst getBBox] yMin])}]
     }
 }
-# the floorplan must sit on the target, and placement may add up to ten points of repair buffers and sizing
+# the floorplan must sit on the target, placement may add up to ten points of repair buffers and sizing, and the
+# tree, the hold repair and the repairs on the routes up to ten more
+set lowest [expr {$utilization - 0.02}]
 if {[string match 1_* $stage]} {
-    set lowest [expr {$utilization - 0.02}]
     set highest [expr {$utilization + 0.02}]
-} else {
-    set lowest [expr {$utilization - 0.02}]
+} elseif {[string match 2_* $stage]} {
     set highest [expr {$utilization + 0.10}]
+} else {
+    set highest [expr {$utilization + 0.20}]
 }
 if {$level eq "hcl_part"} {
     set free_area [expr {[area_um2 $core] - $sram_area}]
