@@ -41,8 +41,8 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_dlygate*"] {
 puts "eco round $eco_round: $swapped delay cells swapped for lighter cells"
 
 # hold buffers on paths short of setup, where the hold that stays without the buffer's fastest delay keeps the
-# margin; the hold repair pads every path into a partition whose pins fall short, and the tree stage padded them
-# for clocks that routing did not make as late
+# margin; the hold repair padded paths into the partitions well past their need (529 buffers in one round of
+# run 014), and the tree stage padded them for clocks that routing did not make as late
 set removed_pins {}
 set removed 0
 # each found again by name, after the removals before it

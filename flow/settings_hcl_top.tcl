@@ -128,8 +128,8 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 # no repair judges the last round's reroute, which a third round keeps to fewer nets
 set eco_rounds 3
-# the tree stage sets the partitions' clocks late by the growth above, and the hold repair pads every path into a
-# partition whose pins fall short, so where setup is short the eco swaps delay cells for lighter ones and removes
+# the tree stage sets the partitions' clocks late by the growth above, and the hold repair padded paths into the
+# partitions past their need, so where setup is short the eco swaps delay cells for lighter ones and removes
 # hold buffers that the margin does not need
 set hold_cell_setup_limit 0.40
 set hold_cell_swaps {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
