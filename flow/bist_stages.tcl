@@ -38,7 +38,7 @@ dict for {index part} $parts {
     dict set targets $index [list $x [[$part getBBox] yMin]]
 }
 set between [expr {([[lindex $srams 0] xMax] + [[lindex $srams 1] xMin]) / 2}]
-dict set targets fifo [list $between [[dict get $parts 0] getBBox] yMin]]
+dict set targets fifo [list $between [[[dict get $parts 0] getBBox] yMin]]
 
 # each stage's registers in rows of at most this width, from the highest row under the partitions down
 set block_width [expr {round($bist_stage_width * $dbu)}]
