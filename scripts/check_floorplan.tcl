@@ -92,8 +92,8 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {![$master isFiller] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
-        # decap and antenna diodes are physical cells, left out of utilization as at the floorplan
-        if {![regexp {^sg13g2_(decap|antenna)} [$master getName]]} {
+        # antenna diodes are physical cells, left out of utilization as at the floorplan
+        if {[$master getType] ne "CORE_ANTENNACELL"} {
             set cell_area [expr {$cell_area + [area_um2 [$inst getBBox]]}]
         }
         lappend cells $inst
@@ -271,34 +271,51 @@ set message [format "utilization %.1f%%, allowed %.0f%% to %.0f%%: %.0f um2 of c
 # at the top each fifo sram keeps its pin-side band, and where the band and the target can't both hold, the band
 # wins: a low utilization then passes only with the strip at the least height that gives the band
 if {$level eq "hcl_top"} {
-    set row_height 3.78
-    lassign $macro_halo halo_x halo_y
-    set strip [um [expr {$part_bottom - [$core yMin]}]]
-    set sram_height 0.0
+    set row_height 0.0
+    set least_band ""
     foreach inst $macros {
         if {[[$inst getMaster] getName] ne $sram_master} {
             continue
         }
         set box [$inst getBBox]
-        set sram_height [um [expr {[$box yMax] - [$box yMin]}]]
-        if {[$inst getOrient] eq "R0"} {
-            set band [expr {[um [expr {[$box yMin] - [$core yMin]}]] - $halo_y}]
+        set pins_down [expr {[$inst getOrient] eq "R0"}]
+        if {$pins_down} {
             set gap [um [expr {$part_bottom - [$box yMax]}]]
         } else {
-            set band [expr {[um [expr {$part_bottom - [$box yMax]}]] - $halo_y}]
             set gap [um [expr {[$box yMin] - [$core yMin]}]]
         }
         if {$gap < $sram_gap - 0.005} {
             fail [format "gap: [$inst getName] has %.2f um on its far side, under %.2f um" $gap $sram_gap]
         }
-        if {$band < $fifo_band} {
-            fail [format "band: [$inst getName] has %.2f um on its pin side, under %.0f um" $band $fifo_band]
+
+        # the band is the height of the rows on the pin side that run along the sram
+        set row_tops {}
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+                continue
+            }
+            if {($pins_down && [$row_box yMax] <= [$box yMin]) || (!$pins_down && [$row_box yMin] >= [$box yMax] \
+                    && [$row_box yMax] <= $part_bottom)} {
+                dict set row_tops [$row_box yMax] [$row_box dy]
+                set row_height [um [$row_box dy]]
+            }
+        }
+        set band [um [tcl::mathop::+ 0 {*}[dict values $row_tops]]]
+        if {$least_band eq "" || $band < $least_band} {
+            set least_band $band
+        }
+        if {$band < $fifo_band - 0.005} {
+            fail [format "band: [$inst getName] has %.2f um of rows on its pin side, under %.0f um" $band $fifo_band]
         } else {
-            pass [format "band: [$inst getName] has %.2f um on its pin side" $band]
+            pass [format "band: [$inst getName] has %.2f um of rows on its pin side" $band]
         }
     }
-    set band_rows [expr {ceil(($fifo_band + $halo_y) / $row_height) * $row_height}]
-    set min_strip [expr {ceil(($band_rows + $sram_height + $sram_gap) / $row_height - 1e-6) * $row_height}]
+
+    # the strip is at its least height where one row less would leave a band under its height
+    set strip [um [expr {$part_bottom - [$core yMin]}]]
+    set spare_rows [expr {int(floor(($least_band - $fifo_band) / $row_height + 1e-6))}]
+    set min_strip [expr {$strip - $spare_rows * $row_height}]
     if {$achieved < $lowest && $strip <= $min_strip + 0.005} {
         pass [format "utilization %.1f%%, below %.0f%% because the strip is at its minimum of %.2f um: shortfall of %.1f points recorded" \
             [expr {100 * $achieved}] [expr {100 * $utilization}] $min_strip [expr {100 * ($utilization - $achieved)}]]
