@@ -1,13 +1,14 @@
 # floorplan
 set utilization 0.52
-set die_size {5647.68 1591.38}
+set die_size {5647.68 1595.16}
 set core_margin {4.80 3.78}
 set part_master hcl_part
 set part_channel 29.76
 # the fifo srams lie at the strip's two ends on the south edge with their pins up, so that the strip's traffic
 # between the partitions and the event builder no longer passes them; the band over each sram holds its read
 # registers and ties and the partitions' pins that turn aside above it, and keeps the 40 um of logic rows that
-# the plan gives a fifo sram's pin side, which sets the strip at 49 rows
+# the plan gives a fifo sram's pin side, which sets the strip at 50 rows, since the rows over the sram start at
+# 147.42 um, clear of its halo, and the row along the partitions' edge goes
 set fifo_band 40.0
 # the srams sit on the core's south edge, with nothing on their far side
 set sram_gap 0.0
@@ -17,10 +18,10 @@ set north_band 11.34
 
 # macro places: kind, index, lower left corner and orientation
 set macro_places {
-    {part 0 4.80 189.00 R0}
-    {part 1 1421.76 189.00 R0}
-    {part 2 2838.72 189.00 R0}
-    {part 3 4255.68 189.00 R0}
+    {part 0 4.80 192.78 R0}
+    {part 1 1421.76 192.78 R0}
+    {part 2 2838.72 192.78 R0}
+    {part 3 4255.68 192.78 R0}
     {sram 0 4.80 3.78 MX}
     {sram 1 4939.68 3.78 MX}
 }

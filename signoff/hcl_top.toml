@@ -52,8 +52,8 @@ load_ff = 10
 
 # the five taps per rail on TopMetal2 that flow/grid_hcl_top.tcl draws: three south, one west, one east
 [power]
-sources.VDD = [["TopMetal2", 1411.92, 45.00], ["TopMetal2", 2823.84, 45.00], ["TopMetal2", 4235.76, 45.00], ["TopMetal2", 28.34, 825.00], ["TopMetal2", 5625.08, 825.00]]
-sources.VSS = [["TopMetal2", 1411.92, 15.00], ["TopMetal2", 2823.84, 15.00], ["TopMetal2", 4235.76, 15.00], ["TopMetal2", 18.22, 795.00], ["TopMetal2", 5615.08, 795.00]]
+sources.VDD = [["TopMetal2", 1411.92, 48.78], ["TopMetal2", 2823.84, 48.78], ["TopMetal2", 4235.76, 48.78], ["TopMetal2", 28.34, 828.78], ["TopMetal2", 5625.08, 828.78]]
+sources.VSS = [["TopMetal2", 1411.92, 18.78], ["TopMetal2", 2823.84, 18.78], ["TopMetal2", 4235.76, 18.78], ["TopMetal2", 18.22, 798.78], ["TopMetal2", 5615.08, 798.78]]
 
 [decks]
 extra_rules = false
