@@ -333,6 +333,28 @@ if {$level eq "hcl_top"} {
     pass $message
 }
 
+# the bist stages' registers sit in the strip, under the partitions they serve
+if {$level eq "hcl_top"} {
+    set stray {}
+    set stage_registers 0
+    set flop_masters [concat [dict keys $scan_twins] [dict values $scan_twins]]
+    foreach inst $cells {
+        if {[regexp {^(g_bist_stage|u_bist_stage_fifo)} [$inst getName]] && [[$inst getMaster] getName] in $flop_masters} {
+            incr stage_registers
+            if {[[$inst getBBox] yMax] > $part_bottom} {
+                lappend stray [$inst getName]
+            }
+        }
+    }
+    if {$stage_registers == 0} {
+        fail "bist stages: no registers found"
+    } elseif {[llength $stray] > 0} {
+        fail "bist stages: [llength $stray] of $stage_registers registers above the strip, first [lindex $stray 0]"
+    } else {
+        pass "bist stages: $stage_registers registers in the strip"
+    }
+}
+
 # the partition's region band
 if {$level eq "hcl_part"} {
     set row_height 3.78
