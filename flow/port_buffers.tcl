@@ -36,3 +36,19 @@ foreach port [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     puts "port buffer: $name buffered again"
 }
+
+# each output leaves through a buffer at its pin, since the timing views leave the port's own wire out: on
+# ring_out a weak buffer 172 um from the pin made the top's slow view 0.12 ns earlier than the layout's timing
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND} || [$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$port getNet] getITerms] {
+        set buffer [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|dlygate\w*)_\d+$} [[$buffer getMaster] getName]]} {
+            set box [[lindex [$port getBPins] 0] getBBox]
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+        }
+    }
+}
