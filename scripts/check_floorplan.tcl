@@ -333,6 +333,38 @@ if {$level eq "hcl_top"} {
     pass $message
 }
 
+# every output's driver at its pin, since the timing views leave the port's own wire out
+if {[string match 6_* $stage]} {
+    set output_reach 25.0
+    set far {}
+    set outputs 0
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND} || [$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+            continue
+        }
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        foreach iterm [[$port getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                incr outputs
+                set box [[$iterm getInst] getBBox]
+                set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+                set cell_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set cell_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set distance [um [expr {abs($cell_x - $pin_x) + abs($cell_y - $pin_y)}]]
+                if {$distance > $output_reach} {
+                    lappend far [format "%s %.1f um" [$port getName] $distance]
+                }
+            }
+        }
+    }
+    if {[llength $far] > 0} {
+        fail "outputs: [llength $far] of $outputs drivers over $output_reach um from their pins, first [lindex $far 0]"
+    } else {
+        pass "outputs: $outputs drivers within $output_reach um of their pins"
+    }
+}
+
 # the bist stages' registers sit in the strip, under the partitions they serve
 if {$level eq "hcl_top"} {
     set stray {}
