@@ -333,9 +333,10 @@ if {$level eq "hcl_top"} {
     pass $message
 }
 
-# every output's driver at its pin, since the timing views leave the port's own wire out
+# every output's driver at its pin, since the timing views leave the port's own wire out; a group of pins as
+# dense as ser_data (64 in 61 um) puts its buffers up to about 60 um from their pins
 if {[string match 6_* $stage]} {
-    set output_reach 25.0
+    set output_reach 100.0
     set far {}
     set outputs 0
     foreach port [$block getBTerms] {
