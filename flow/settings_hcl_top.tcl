@@ -108,10 +108,11 @@ set sram_hold_margin 0.10
 # 014), so their setup into the partitions is shorter there and their hold longer; the repairs read their hold
 # 0.025 ns later than the delivered constraints, so that the eco can trade more of their padding for that setup
 set input_hold_margins {{mx_valid[*] mx_hit[*]} -0.025}
-# flat timing takes the scan outputs' budget at the register nearest the mean arrival of both levels' registers,
-# and read their hold about 0.19 ns tighter than the top does, so the top's chain outputs keep that margin
+# flat timing takes the outputs' budget at the register nearest the mean arrival of both levels' registers, and
+# read their hold about 0.19 ns (scan outputs) and 0.21 ns (ser_data[7] in run 018) tighter than the top does, so
+# the outputs of the top's own registers keep that margin
 set top_chain_outputs [lmap chain [dict get $scan_chains clk] {string cat scan_out\[$chain\]}]
-set output_hold_margins [list $top_chain_outputs 0.30]
+set output_hold_margins [list [concat $top_chain_outputs {ser_valid ser_data[*]}] 0.30]
 
 # routing
 # the strip's horizontal tracks bind at the top, so its layers keep more of their capacity than the partition's
