@@ -145,7 +145,7 @@ Review of release 1.0
 
 Release 1.0 and the build that followed it were read against the
 requirements, and the cases below were worked through the layout and the
-flow. Runs 011 to 016 record the work that answered them, and run 016 the
+flow. Runs 011 to 017 record the work that answered them, and run 018 the
 build of release 1.1 that carries the answers.
 
 .. list-table::
@@ -183,9 +183,14 @@ build of release 1.1 that carries the answers.
    * - The FIFO read path from an SRAM at the strip's ends missed by 0.072 ns
        at global route (attempt c1).
      - moderate
-     - No change: the SRAMs stay beside the event builder, where the read
-       path closes without a register stage.
-     - run 012 (not tried)
+     - The read path already ends in a register with nothing in front of
+       it, and the placer had pulled that register toward its loads. The
+       SRAMs now lie at the strip's two ends on the south edge with their
+       pins up, each read register is placed over its SRAM's data pin, and
+       the read word has a whole cycle to the middle. The strip fell from 59
+       rows to 50 and the die meets its goal.
+     - runs 017 (trials f1 and f2, cut-line counts) and 018 (the top's whole
+       sign-off run, goals included)
    * - The BIST broadcast ran 4.3 mm in one cycle with no budget of its own
        (+0.195 ns into ``u_part0``).
      - serious
@@ -240,3 +245,40 @@ build of release 1.1 that carries the answers.
        faulty ring SRAM. Three need a partition bench, which waits for the
        testbench to be released.
      - run 011
+
+Review of the FIFO SRAMs' move
+------------------------------
+
+Moving the FIFO SRAMs to the strip's ends (run 017) changed the plan's
+floorplan, so the change was reviewed apart from the work on it, from the
+requirements, the plan, the changed specification and flow, and the routed
+layout of the 49-row trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The 49-row strip left 37.80 um of rows over each FIFO SRAM, under the
+       40 um that a FIFO SRAM's pin side must keep. The floorplan check had
+       measured the distance to the partitions less the halo (43.25 um).
+     - moderate
+     - The strip has 50 rows (41.58 um of rows), and the check adds up the
+       rows along each SRAM on its pin side.
+     - the floorplan check (fails the 49-row layout), runs 017 and 018
+   * - Six of the FIFO BIST stage's registers lay in the rows above the
+       partitions, about 1,400 um from their stage, in run 016's layout as
+       in the trials.
+     - minor
+     - The stage placement reads the partitions' lower edge as a coordinate,
+       so all 77 registers lie in the strip.
+     - run 017 (trial f3) and the layout of run 018
+   * - The floorplan check's window of ten more points after placement had
+       no derivation.
+     - minor
+     - Derived from the measured growth after placement (7.4 points at the
+       top, 4.1 in the partition), in run 017.
+     - the floorplan check at the final stage of both levels

@@ -163,8 +163,8 @@ top's registers later than the tree builder's estimate (by 0.19 ns in run
 007). The flow therefore delays each partition's clock pin by buffers: after
 the tree, against the top's mean plus 0.26 ns, and again on the extracted
 routed top for any gap that remains. The buffer on the pin is a strong one,
-since over a FIFO SRAM no row lies near the pin and the buffer is placed
-under the SRAM. The partition's mean register latency behind its clock pin is
+since the wire from it to the pin can be long (0.19 pF in run 007, where a
+FIFO SRAM lay under the pin with no row near it). The partition's mean register latency behind its clock pin is
 measured at the slow corner, with the late derate, when its slow view is
 written (1.873 ns in run 008), and the top reads it from there.
 
@@ -315,7 +315,7 @@ Core                       die less 4.80 um left and right and 3.78 um
 Region band                40% of the core height, about 552 um
 SRAM halo                  10 um left and right, 5 um top and bottom
 Utilization at floorplan   45.9%
-Utilization, routed         53.2% (cells without fill and decap)
+Utilization, routed         53.9% (cells without fill, decap and diodes, run 018)
 =========================  =====================================
 
 The partition routes signals on Metal1 to Metal5. Its grid has horizontal
@@ -327,54 +327,66 @@ Top
 
 The partitions stand in a row along the north edge with channels of at most
 30 um. Below them a strip holds the border compares with their edge-window
-copies below each channel mouth, the two FIFO SRAMs under ``u_part1`` and
-``u_part2`` with the event builder between them and the output register at the
-south-centre pins, and the ring stations and the BIST controller where the
-placer puts them (in run 012, both stations in the strip's east part and the
-controller in its middle). Each FIFO SRAM has at least 40 um of
-logic rows on its pin side; where that band and 52% cannot both hold, the band
-wins. The outline is about 3.5 to 1.
+copies below each channel mouth, the event builder and the output register at
+the south-centre pins, and the ring stations and the BIST controller where the
+placer puts them (in run 018, both stations and the controller in the strip's
+east half). The two FIFO SRAMs lie at the strip's two ends on the south edge,
+MX with their pins up, under the west part of ``u_part0`` and the east part of
+``u_part3``. Each has 41.58 um of logic rows on its pin side, against the 40 um
+that a FIFO SRAM's pin side must keep; where that band and 52% cannot both
+hold, the band wins. The outline is about 3.5 to 1.
 
-The strip is as low as the wires that pass the FIFO SRAMs allow. At the top
-only Metal3 and Metal5 carry signals east and west, since each partition is
-obstructed on Metal1 to Metal5 over its whole outline, and over an SRAM only
-Metal5 does. About 500 nets cross the strip beside each SRAM's inner end,
-between the event builder, border compare 1 and the FIFO in the middle and
-the two halves, and the band under the SRAM and the Metal5 tracks over it
-must carry them. Each FIFO SRAM brings 86 pins on 83 nets to its pin edge, as
-its BIST runs through its functional ports, and its 254 tied pins take one
-tie cell for each run of neighbouring pins of one value, in the row under the
-pins. The partitions' fill on Metal2 and above keeps its distance to metal
-from their outline, so the top's wires may run along the outline, and the row
-along each partition's edge is removed because its rail would lie on the
-outline.
+The strip is as low as that band allows. At the top only Metal3 and Metal5
+carry signals east and west, since each partition is obstructed on Metal1 to
+Metal5 over its whole outline, and over an SRAM only Metal5 does. With the
+SRAMs under ``u_part1`` and ``u_part2`` (runs 006 to 016), about 500 nets
+crossed the strip beside each SRAM's inner end, between the event builder,
+border compare 1 and the FIFO in the middle and the two halves, and the strip
+needed 59 rows to carry them. At the ends, only the nets of ``u_part0``'s or
+``u_part3``'s own pins above the SRAM, the SRAM's own nets and the ring pass
+beside it: 286 nets beside SRAM 0's east end and 202 beside SRAM 1's west end
+at the global route of run 017. The partitions' pins above an SRAM turn aside
+in the band over it.
 
-The strip of 51 rows that the outline goal leaves failed global route, and
-strips of 55 to 57 rows left the band short of tracks or failed in the ECO,
-with shorts over the SRAMs (run 012). The strip therefore has 59 rows
-(223.02 um): a band of 66.82 um of rows under each SRAM, the SRAM (136.97 um)
-and 14.23 um between the SRAM and the partitions, with no row in it, where
-the partitions' pins above the SRAM turn aside. Three rows lie above the
-partitions, of which the two clear of the partitions' edge row hold the
-matrix pins' buffers, their diodes and the spares that serve them. The
-strip's length follows from the partitions, four of 1387.20 um with three
-channels of 29.76 um. The top's standard cells fill 40.5% of the strip less
-the FIFO SRAMs at the floorplan, so the band wins over 52% and the shortfall
-is recorded. The die misses the outline goal of the locked limits (at most
-9,031,000 um2) by 1.9%. The attempts are in runs 006 and 012.
+Each FIFO SRAM brings 86 pins on 83 nets to its pin edge, as its BIST runs
+through its functional ports, and its 254 tied pins take one tie cell for each
+run of neighbouring pins of one value, in the row over the pins. The FIFO's
+read registers take the SRAM's read data with nothing in front of them, and
+each lies in the second row over its data pin, so that the read word has a
+whole cycle from the strip's end to the output register in the middle (about
+2.3 mm). The write word, the pointers and the enables reach the SRAMs from the
+FIFO's logic in the middle within the cycle. The partitions' fill on Metal2
+and above keeps its distance to metal from their outline, so the top's wires
+may run along the outline, and the row along each partition's edge is removed
+because its rail would lie on the outline.
+
+The strip has 50 rows (189.00 um): the SRAM (136.97 um) on the core's south
+edge and 52.03 um over it to the partitions. The rows over the SRAM start
+147.42 um above the die's south edge, the first row clear of its 5 um halo,
+and the row along the partitions' edge is removed, so 11 rows (41.58 um)
+remain. Three rows lie above the partitions, of which the two clear of the
+partitions' edge row hold the matrix pins' buffers, their diodes and the
+spares that serve them. The strip's length follows from the partitions, four
+of 1387.20 um with three channels of 29.76 um. The top's standard cells fill
+49.4% of the strip less the FIFO SRAMs at the floorplan, so the band wins over
+52% and the shortfall is recorded, since a strip of 49 rows would leave 37.80
+um of rows on the SRAMs' pin side. The die meets the outline goal of the
+locked limits (at most 9,031,000 um2). The attempts are in runs 006, 012 and
+017.
 
 =========================  =====================================
 Top figure                 Value
 =========================  =====================================
-Die                        5647.68 by 1629.18 um (3.47 to 1)
+Die                        5647.68 by 1595.16 um (3.54 to 1),
+                           9,008,953 um2
 Core                       die less 4.80 um left and right and 3.78 um
                            top and bottom
 Channels                   29.76 um
-Strip height               223.02 um (59 rows)
-FIFO SRAM band             66.82 um, SRAMs 900 um apart
-SRAM to partitions         14.23 um
+Strip height               189.00 um (50 rows)
+FIFO SRAM places           (4.80, 3.78) and (4939.68, 3.78), MX
+FIFO SRAM pin-side band    41.58 um of rows (11)
 Rows above the partitions  3 (11.34 um)
-Utilization at floorplan   40.5%
+Utilization at floorplan   49.4%
 =========================  =====================================
 
 Power
@@ -415,7 +427,8 @@ The BIST controller is placed in the strip with the ring stations, up to
 register stage
 before each partition (``g_bist_stage[P].u_stage``, placed beside the
 partition's south-centre BIST pins) and one before the output FIFO
-(``u_bist_stage_fifo``, beside the FIFO SRAMs). The same stages register
+(``u_bist_stage_fifo``, in the middle of the strip between the FIFO
+SRAMs, beside the FIFO's logic). The same stages register
 each partition's ``bist_idle`` and ``bist_fail`` and the FIFO's read word on
 their way back. Every broadcast signal passes the same stage, so address,
 data, expected data and check keep their relative timing at every SRAM and

@@ -128,14 +128,15 @@ rows was kept (commit e1e2937). Its gap holds no row, since a single row
 there falls under the least height of a row area (7 um) and is cut, while
 the 18 um gap of 61 rows kept two.
 
-.. figure:: ../doc/images/hcl_top_congestion.png
+.. figure:: images/016-hcl_top-congestion.png
    :width: 700
    :alt: gcells of the top's global route over their capacity
 
    The south part of the top (up to 300 um) at the kept outline's global
    route, drawn by ``scripts/congestion_map.py`` from the stage's congestion
-   report: partitions and SRAMs in grey, each gcell over its capacity from
-   yellow (just over) to red (twice or more). Of the report's 1,034
+   report of run 016's build of this outline (917 entries): partitions and
+   SRAMs in grey, each gcell over its capacity from yellow (just over) to red
+   (twice or more). Of this run's report's 1,034
    entries, 688 lie in the band under the SRAMs (491 horizontal) and 275
    over the SRAMs (250 vertical, where TopMetal1 is the only upright layer
    that the SRAM leaves free).
