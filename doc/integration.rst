@@ -19,7 +19,8 @@ lie on the north edge above the region's slice of its partition. The
 serializer, clock, core reset, test and scan pins lie on the south edge, the
 ring input, ring clock and ring reset on the west edge and the ring output
 on the east edge. Every pin is a rectangle at the die edge, on Metal4 on the
-north and south edges and on Metal3 on the west and east edges.
+north and south edges and on Metal3 on the west and east edges. Each output
+leaves through a buffer placed at its pin.
 
 Each partition holds its region slices in a band along its north edge, with
 its four ring SRAMs stacked below them in the middle.
@@ -28,7 +29,7 @@ its four ring SRAMs stacked below them in the middle.
    :width: 330
    :alt: routed partition with its four ring SRAMs
 
-   The routed partition ``hcl_part`` of run 010, drawn by ``flow/image.tcl``
+   The routed partition ``hcl_part`` of run 018, drawn by ``flow/image.tcl``
    and reduced to half its size as run 011 records.
 
 .. include:: generated/pin_map.rst
@@ -171,16 +172,16 @@ reach from the die edge to 20 um inside the strap's end.
 =====  ====================  ===============  ================
 Rail   Tap                   Centre (um)      Size (um)
 =====  ====================  ===============  ================
-VDD    south                 1411.92, 34.14   20.00 by 6.00
-VDD    south                 2823.84, 34.14   20.00 by 6.00
-VDD    south                 4235.76, 34.14   20.00 by 6.00
-VDD    west                  28.34, 934.14    56.68 by 6.00
-VDD    east                  5625.08, 934.14  45.20 by 6.00
-VSS    south                 1411.92, 4.14    20.00 by 6.00
-VSS    south                 2823.84, 4.14    20.00 by 6.00
-VSS    south                 4235.76, 4.14    20.00 by 6.00
-VSS    west                  18.22, 964.14    36.44 by 6.00
-VSS    east                  5615.08, 964.14  65.20 by 6.00
+VDD    south                 1411.92, 48.78   20.00 by 6.00
+VDD    south                 2823.84, 48.78   20.00 by 6.00
+VDD    south                 4235.76, 48.78   20.00 by 6.00
+VDD    west                  28.34, 828.78    56.68 by 6.00
+VDD    east                  5625.08, 828.78  45.20 by 6.00
+VSS    south                 1411.92, 18.78   20.00 by 6.00
+VSS    south                 2823.84, 18.78   20.00 by 6.00
+VSS    south                 4235.76, 18.78   20.00 by 6.00
+VSS    west                  18.22, 798.78    36.44 by 6.00
+VSS    east                  5615.08, 798.78  65.20 by 6.00
 =====  ====================  ===============  ================
 
 The centres are those of the sign-off configuration, for the floorplan that
@@ -192,27 +193,27 @@ specification's section Power.
 The static drop below was read by the sign-off command with the power of
 the testbench's ``workload`` run, in which all sixteen matrix ports burst
 and the output runs at full rate. The density is that of the merged GDS of
-the top against the kit's global windows. Both come from run 016, the build of
+the top against the kit's global windows. Both come from run 018, the build of
 release 1.1.
 
 ==========================  ============  ============  ================
 Figure                      ``hcl_part``  ``hcl_top``   Both levels
 ==========================  ============  ============  ================
-Power                       32.7 mW       167.1 mW
-Static drop at peak         0.049%        0.610%        0.659%
-Static drop at 1.25 x peak  0.061%        0.763%        0.824% (max 2%)
+Power                       32.7 mW       167.7 mW
+Static drop at peak         0.049%        0.713%        0.762%
+Static drop at 1.25 x peak  0.061%        0.891%        0.952% (max 2%)
 ==========================  ============  ============  ================
 
 ==========  =======  ============
 Layer       Density  Window
 ==========  =======  ============
-Metal1      36.4%    35% to 60%
-Metal2      37.8%    35% to 60%
-Metal3      39.0%    35% to 60%
-Metal4      49.0%    35% to 60%
-Metal5      48.6%    35% to 60%
-TopMetal1   37.9%    25% to 70%
-TopMetal2   39.3%    25% to 70%
+Metal1      36.5%    35% to 60%
+Metal2      37.2%    35% to 60%
+Metal3      38.4%    35% to 60%
+Metal4      48.2%    35% to 60%
+Metal5      47.7%    35% to 60%
+TopMetal1   37.8%    25% to 70%
+TopMetal2   39.7%    25% to 70%
 ==========  =======  ============
 
 Keep-outs and layers
@@ -264,8 +265,7 @@ target ends with the verdict of each step, which is the ``SIGNOFF`` line of
 each run and the last line of the own checks. It fails when a step fails or
 leaves no verdict. An ``OPEN`` verdict does not fail it, because every check
 that failed is then listed as pending. A rebuild from the RTL with both runs
-took 128 minutes in run 009 and 164 in run 010. In run 016 both layouts took
-14 minutes and ``make signoff`` on them 66.
+took 128 minutes in run 009, 164 in run 010 and 63 in run 018.
 
 ``make release`` runs the sign-off command with its release bars on both
 levels. It must follow ``make signoff`` on the same layouts, because a
@@ -369,46 +369,37 @@ tie_nets     ``pin=net`` for every pin on a tie net, the nets to cut
 The grid pitch is the widest gap from a group's centre to that of its
 nearest neighbour, along x or y. The farthest logic cell is measured from
 its centre to the nearest group centre. The summary, as the script printed
-it from the build of run 016 (commit 4199694, release 1.1):
+it from the build of run 018 (release 1.1):
 
 ::
 
     hcl_part: 81 groups of 9 spare cells and 9 tie cells, 1458 cells in all
     hcl_part: grid pitch 154.7 um, widest gap from a group to its nearest
-    hcl_part: farthest of 46,186 logic cells 140.1 um from a group (rebuffer1163)
+    hcl_part: farthest of 47,020 logic cells 140.0 um from a group (rebuffer1163)
     hcl_part: every spare input but the flops' clock is on a tie net
     hcl_top: 96 groups of 9 spare cells and 9 tie cells, 1728 cells in all
-    hcl_top: grid pitch 176.7 um, widest gap from a group to its nearest
-    hcl_top: farthest of 28,383 logic cells 137.7 um from a group (clkbuf_0_ring_clk)
+    hcl_top: grid pitch 176.1 um, widest gap from a group to its nearest
+    hcl_top: farthest of 27,328 logic cells 125.7 um from a group (clkbuf_0_ring_clk)
     hcl_top: every spare input but the flops' clock is on a tie net
 
-Not signed off
+Sign-off state
 --------------
 
-The partition passes the sign-off command, in its whole run and its release
-run of run 016, the build of release 1.1. The top does not. Its whole run of
-run 016 passed 29 checks, DRC and LVS among them, and is open on its die area
-goal alone. Its release run also fails on its mutants, because a release
-counts the design's testbench alone (25 of 30), which is held for release 1.1,
-while the whole run also counts the BIST start testbench (26 of 30).
-
-=================================  ===========================  =============================================
-Item                               Figure                       Cause
-=================================  ===========================  =============================================
-Die area of ``hcl_top``            9,201,087 um2, goal          about 500 nets cross the strip beside each
-                                   9,031,000 um2 (1.9% over)    FIFO SRAM's inner end, and the strips under
-                                                                59 rows left them short of tracks
-Top utilization at the floorplan   40.5%, planned 52%           the same strip
-=================================  ===========================  =============================================
+Both levels pass the sign-off command in their whole runs of run 018, the
+build of release 1.1, and the partition passes its release run too. The top's
+release run fails on its mutants alone, because a release counts the
+design's testbench alone (25 of 30), which is held for release 1.1, while
+the whole run also counts the BIST start testbench (26 of 30). That item
+stands in ``signoff/pending``.
 
 Other limits of the hand-off, outside what the sign-off command judges:
 
-- Flat timing across both levels passes with +0.188 ns of setup and +0.070
+- Flat timing across both levels passes with +0.274 ns of setup and +0.078
   ns of hold.
 - The sign-off command reads the flow's platform copy of the cell Liberty
   (revision 0.1.3). The top's routed repairs also read the kit's own copy,
-  revision 0.1.4, and flat timing read with it passes with +0.107 ns of
-  setup and +0.048 ns of hold.
+  revision 0.1.4, and flat timing read with it passes with +0.130 ns of
+  setup and +0.055 ns of hold.
 - The flow holds ``rst_n`` to the partitions' pins to the period less the
   partition's clock latency, a target that the delivered constraints do not
   carry, because the partition's timing view cannot express it. The

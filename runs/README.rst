@@ -49,4 +49,15 @@ hcl_part  4199694  sign-off       +0.327    0         +0.070     0         0    
 hcl_top   4199694  sign-off       +0.198    0         +0.126     0         0        583,455          016-release-1.1.rst
 hcl_part  4199694  release        +0.327    0         +0.070     0         0        812,349          016-release-1.1.rst
 hcl_top   4199694  release        +0.198    0         +0.126     0         0        583,455          016-release-1.1.rst
+hcl_top   2d6e105  final (f1)     +0.422    0         +0.144     0         0        579,978          017-fifo-srams-at-ends.rst
+hcl_top   2d6e105  final (f2)     +0.432    0         +0.149     0         0        579,804          017-fifo-srams-at-ends.rst
+hcl_top   4ef1b8d  final (f3)     +0.492    0         +0.141     0         0        not read         017-fifo-srams-at-ends.rst
+hcl_top   0d7999c  final (f4)     +0.466    0         +0.150     0         0        573,229          017-fifo-srams-at-ends.rst
+hcl_part  15a71c0  sign-off       +0.327    0         +0.070     0         0        812,349          018-release-1.1.rst
+hcl_top   4409eee  sign-off       +0.409    0         +0.108     0         0        573,229          018-release-1.1.rst
+hcl_part  224c467  sign-off       +0.355    0         +0.078     0         0        817,572          018-release-1.1.rst
+hcl_top   224c467  sign-off       +0.365    0         +0.098     0         0        565,330          018-release-1.1.rst
+hcl_part  224c467  release        +0.355    0         +0.078     0         0        817,572          018-release-1.1.rst
+hcl_top   a4bb70f  sign-off       +0.283    0         +0.125     0         0        570,338          018-release-1.1.rst
+hcl_top   a4bb70f  release        +0.283    0         +0.125     0         0        570,338          018-release-1.1.rst
 ========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
