@@ -19,8 +19,10 @@ lie on the north edge above the region's slice of its partition. The
 serializer, clock, core reset, test and scan pins lie on the south edge, the
 ring input, ring clock and ring reset on the west edge and the ring output
 on the east edge. Every pin is a rectangle at the die edge, on Metal4 on the
-north and south edges and on Metal3 on the west and east edges. Each output
-leaves through a buffer placed at its pin.
+north and south edges and on Metal3 on the west and east edges. The flow
+places each output's last buffer at its pin. In run 018 every output driver
+lay within 54 um of its pin on the top (ser_data[14], in the dense group of
+64 serializer pins) and within 12 um on the partition.
 
 Each partition holds its region slices in a band along its north edge, with
 its four ring SRAMs stacked below them in the middle.
@@ -390,7 +392,8 @@ build of release 1.1, and the partition passes its release run too. The top's
 release run fails on its mutants alone, because a release counts the
 design's testbench alone (25 of 30), which is held for release 1.1, while
 the whole run also counts the BIST start testbench (26 of 30). That item
-stands in ``signoff/pending``.
+stands in ``signoff/pending``, with the top's utilization at the floorplan
+(49.4% against 52%), which the FIFO SRAMs' pin-side band holds down.
 
 Other limits of the hand-off, outside what the sign-off command judges:
 
