@@ -333,8 +333,9 @@ if {$level eq "hcl_top"} {
     pass $message
 }
 
-# every output's driver at its pin, since the timing views leave the port's own wire out; a group of pins as
-# dense as ser_data (64 in 61 um) puts its buffers up to about 60 um from their pins
+# every output's driver near its pin, since with ring_out's buffer 172 um away the top's views read its clock to
+# output 0.12 ns earlier than the layout's own timing (run 018); a group of pins as dense as ser_data (64 in
+# 61 um) puts its buffers up to about 60 um from their pins
 if {[string match 6_* $stage]} {
     set output_reach 100.0
     set far {}
