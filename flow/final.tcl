@@ -127,16 +127,27 @@ puts $figures [format "cells %d\ncell_area_um2 %.0f\nmacro_area_um2 %.0f\nutiliz
 close $figures
 puts "6_final: [string map {\n ", "} [exec cat $results/6_final_figures.txt]]"
 
-# supply feed points for sign-off, at the middle of each tap
+# supply feed points for sign-off, where each tap meets the die edge, 1 um inside it
 if {$level eq "hcl_top"} {
+    set die [$block getDieArea]
+    set inset [expr {round(1.0 * $dbu)}]
     set sources [open $results/power_sources.toml w]
     puts $sources "\[power\]"
     foreach net_name {VDD VSS} {
         set points {}
         foreach pin [[$block findBTerm $net_name] getBPins] {
             foreach box [$pin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {[$box yMin] == [$die yMin]} {
+                    set y [expr {[$box yMin] + $inset}]
+                } elseif {[$box xMin] == [$die xMin]} {
+                    set x [expr {[$box xMin] + $inset}]
+                } elseif {[$box xMax] == [$die xMax]} {
+                    set x [expr {[$box xMax] - $inset}]
+                }
                 lappend points [format {["%s", %.2f, %.2f]} [[$box getTechLayer] getName] \
-                    [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
             }
         }
         puts $sources "sources.$net_name = \[[join $points {, }]\]"

@@ -37,23 +37,58 @@ add_pdn_stripe -grid sram -layer $strap_layer -width $strap_width -pitch $strap_
 add_pdn_connect -grid sram -layers [list Metal4 $strap_layer]
 add_pdn_connect -grid sram -layers [list $strap_layer $pin_strap_layer]
 
-pdngen
-
-# supply taps on the upper straps: three on the south edge, one on the west, one on the east
+# south taps: each rail comes down to the die edge on an upright piece of TopMetal2, VSS west of the three
+# quarter points and VDD east of them
 set die [$block getDieArea]
 set tap [expr {round($supply_tap_length * $dbu)}]
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
+set tap_gap [expr {round($supply_tap_gap * $dbu)}]
+set layer [[ord::get_db_tech] findLayer $top_strap_layer]
+set south_taps {}
+foreach share {0.25 0.5 0.75} {
+    set centre [expr {round([$die xMax] * $share)}]
+    dict lappend south_taps VSS [expr {$centre - $tap_gap / 2 - $tap}]
+    dict lappend south_taps VDD [expr {$centre + $tap_gap / 2}]
+}
+
+proc top_straps {net_name} {
     set straps {}
-    foreach swire [$net getSWires] {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne $top_strap_layer} {
-                continue
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq $::top_strap_layer} {
+                lappend straps [list [$wire yMin] [$wire yMax] [$wire xMin] [$wire xMax]]
             }
-            lappend straps [list [$wire yMin] [$wire yMax] [$wire xMin] [$wire xMax]]
         }
     }
-    set straps [lsort -integer -index 0 $straps]
+    return [lsort -integer -index 0 $straps]
+}
+
+pdngen
+
+# A tap that comes up from the edge past the other rail's southmost strap would short it, so that strap is
+# blocked where the tap crosses and the grid is built again; pdngen trims the strap and leaves out its vias there.
+set crossings {}
+foreach {net_name other_name} {VDD VSS VSS VDD} {
+    set own_bottom [lindex [top_straps $net_name] 0 0]
+    lassign [lindex [top_straps $other_name] 0] other_bottom other_top
+    if {$other_top < $own_bottom} {
+        foreach x [dict get $south_taps $net_name] {
+            lappend crossings [odb::dbObstruction_create $block $layer [expr {$x - $tap_gap}] \
+                [expr {$other_bottom - $tap_gap}] [expr {$x + $tap + $tap_gap}] [expr {$other_top + $tap_gap}]]
+        }
+    }
+}
+if {$crossings ne ""} {
+    pdngen -ripup
+    pdngen
+    foreach crossing $crossings {
+        odb::dbObstruction_destroy $crossing
+    }
+}
+
+# supply taps on the upper straps: three on the south edge, one on the west, one on the east
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps [lsort -unique -integer -index 0 [top_straps $net_name]]
     set south [lindex $straps 0]
     set middle [lindex $straps [expr {[llength $straps] / 2}]]
     set bterm [$block findBTerm $net_name]
@@ -63,15 +98,13 @@ foreach net_name {VDD VSS} {
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
     $bterm setSpecial
-    set layer [[ord::get_db_tech] findLayer $top_strap_layer]
     set places {}
-    foreach share {0.25 0.5 0.75} {
-        set x [expr {round([$die xMax] * $share)}]
-        lappend places [list [expr {$x - $tap / 2}] [lindex $south 0] [expr {$x + $tap / 2}] [lindex $south 1]]
+    foreach x [dict get $south_taps $net_name] {
+        lappend places [list $x [$die yMin] [expr {$x + $tap}] [lindex $south 1]]
     }
     lappend places [list [$die xMin] [lindex $middle 0] [expr {[lindex $middle 2] + $tap}] [lindex $middle 1]]
     lappend places [list [expr {[lindex $middle 3] - $tap}] [lindex $middle 0] [$die xMax] [lindex $middle 1]]
-    # the side taps reach past the straps' ends to the die edge, so each tap is drawn as well as pinned
+    # every tap runs from its strap to the die edge, so each is drawn as well as pinned
     set tap_wire [odb::dbSWire_create $net ROUTED]
     foreach place $places {
         set pin [odb::dbBPin_create $bterm]

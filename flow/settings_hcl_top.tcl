@@ -50,6 +50,7 @@ set top_strap_layer TopMetal2
 set top_strap_width 6.00
 set top_strap_pitch 60.00
 set supply_tap_length 20.0
+set supply_tap_gap 5.0
 
 # scan
 set scan_chains {

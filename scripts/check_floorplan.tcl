@@ -498,12 +498,23 @@ foreach net_name {VDD VSS} {
         continue
     }
     set taps {}
+    set inside {}
     foreach pin [$bterm getBPins] {
         foreach pin_box [$pin getBoxes] {
             lappend taps [list [[$pin_box getTechLayer] getName] [side_of $pin_box]]
+            if {[$pin_box xMin] > [$die xMin] && [$pin_box yMin] > [$die yMin] && [$pin_box xMax] < [$die xMax] \
+                    && [$pin_box yMax] < [$die yMax]} {
+                lappend inside [format "(%.2f %.2f)" [expr {double([$pin_box xMin]) / $dbu}] \
+                    [expr {double([$pin_box yMin]) / $dbu}]]
+            }
         }
     }
     if {$level eq "hcl_top"} {
+        if {$inside ne ""} {
+            fail "supply: $net_name taps short of the die edge at [join $inside {, }]"
+        } else {
+            pass "supply: every $net_name tap reaches the die edge"
+        }
         set counts [dict create south 0 west 0 east 0 north 0]
         foreach tap $taps {
             lassign $tap layer side
