@@ -31,7 +31,7 @@ lies in global column ``32r + 2dc + column``.
 A hit whose last pixel would lie past address 511 (``addr + run > 511``) is
 malformed. The port accepts it, counts it in the region's ``MALFORMED``
 counter and drops it, so it gets no label, no record and takes no part in any
-compare.
+compare, and it leaves the region's newest timestamp unchanged.
 
 Two hits touch when some pixel of one is at most one row and at most one
 global column away from some pixel of the other. Decode turns a hit into its
@@ -60,7 +60,9 @@ For neighbor compares the difference is signed: ``s = (ts_new - ts_e) mod
 512`` read in the range -256 to 255. The neighbor entry lies *before* the
 new hit when ``s >= 0`` and *after* it when ``s < 0``. Results are exact
 while the newest timestamps of two neighboring regions stay within 128
-crossings of each other.
+crossings of each other. Results are exact only for hits offered less than
+128 crossings after their own crossing, so the matrix drops hits that it held
+longer, such as those held through a BIST.
 
 Matching and labels
 -------------------
@@ -70,10 +72,11 @@ Label 15 marks an unclustered hit.
 
 A new hit matches an own-window entry when the entry is valid, its age ``d``
 is less than ``W`` and the two hits touch. The new hit takes the label of the
-oldest valid matching entry. If no entry matches, it takes the lowest label
+oldest (first accepted) valid matching entry. If no entry matches, it takes the lowest label
 from 0 to 14 that is free. A label is free when no hit has used it since the
 last clear, or when its last hit is ``W`` or more crossings older than the new
-hit (age taken as for window entries, 256 or more counting as free). If no
+hit (age taken as for window entries, 256 or more counting as free, and such
+a label stays free until it is allocated again). If no
 label is free, the hit gets label 15 and the region's ``UNCLUSTERED`` counter
 counts it. Taking a free label is an *allocation*, which starts a new
 generation of that label.
@@ -189,8 +192,13 @@ the count at every handshake. Every cycle of a BIST hold counts, with
 cycle with ``mx_valid`` high and ``mx_ready`` low does not count, so
 back-pressure never clears a window. When the count reaches ``idle_limit``,
 the region clears its window, its label table and its merge suppression, and
-releases every hit in its ring. ``idle_limit`` must be set below the number of
-core cycles in 256 crossings. An ``idle_limit`` of 0 turns the idle clear off.
+releases every hit in its ring. A neighbor's hit accepted in the cycle in which
+the count reaches ``idle_limit`` still finds the old window, and one accepted
+later finds it empty. The clear also removes hits of the region that are still
+in the pipeline. ``idle_limit`` must be set below the number of core cycles in
+256 crossings. An ``idle_limit`` of 0 turns the idle clear off. With an
+``idle_limit`` of 0, results are exact only while successive hits of a region
+are less than 512 crossings apart.
 
 Ports of ``hcl_top``
 --------------------
@@ -217,9 +225,11 @@ Port                   Dir    Meaning
 =====================  =====  =====================================================
 
 A matrix transfer happens at a rising edge of ``clk`` where ``mx_valid[r]``
-and ``mx_ready[r]`` are both high. An output transfer happens at a rising
-edge where ``ser_valid`` and ``ser_ready`` are both high. ``ser_data`` holds
-its word while ``ser_valid`` is high and ``ser_ready`` is low. When the
+and ``mx_ready[r]`` are both high. ``mx_valid`` may fall before a transfer,
+and the hit is then not taken. An output transfer happens at a rising edge
+where ``ser_valid`` and ``ser_ready`` are both high. Once ``ser_valid`` is
+high, ``ser_valid`` and ``ser_data`` hold until the word is taken or a core
+reset. When the
 serializer is always ready and the rings hold aged hits of every partition,
 the output carries one word in every cycle.
 
@@ -300,7 +310,7 @@ The ring runs on ``ring_clk`` from ``ring_in`` through six stations to
 ``ring_out``: the top's west station (number 0), partitions 0 to 3 (numbers 1
 to 4, that is ``1 + part_id``), and the top's east station (number 5). Each
 station delays the stream by one ``ring_clk`` cycle. The line idles at 0.
-A frame has 29 bits, sent in this order:
+A frame has 29 bits, sent in this order, and every field is sent MSB first:
 
 ========  ====  =============================================================
 Field     Bits  Meaning
@@ -330,7 +340,8 @@ Address    Name              Access  Meaning
                                      512 cycles).
                                      Triplicated (partitions and west station).
 0x02       ``APPLY``         rw      write bit 0 = 1: send ``CONFIG`` to the core.
-                                     Read: [0] apply pending, [1] core loaded
+                                     Read: [0] apply pending, [1] the core has
+                                     loaded a configuration since its reset
 0x03       ``TMR_MASK``      rw      [2:0] copies of ``CONFIG`` that a write
                                      updates; reset 7
 0x04       ``SEU_COUNT``     rw      cycles in which scrubbing corrected a bit,
@@ -366,7 +377,10 @@ Address    Name              Access  Meaning
 
 The east station has ``ID`` and two status registers, with ``SNAPSHOT``:
 0x08 ``WORDS_OUT`` (output words sent, modulo 65536) and 0x09
-``MERGE_WORDS`` (merge records sent, modulo 65536). It has no ``CONFIG``.
+``MERGE_WORDS`` (merge records sent, modulo 65536). It has only ``ID``,
+``SNAPSHOT`` and these two status registers, and its other addresses read 0.
+
+Bits that a table does not name read as 0.
 
 The same ``CONFIG`` must be written to all five stations that have one, for
 example by a broadcast write followed by a broadcast write of ``APPLY``.
@@ -403,7 +417,9 @@ Resets
 Each reset is asserted asynchronously and released through a synchronizer in
 every partition and in the top. In test mode the synchronizers are bypassed.
 Both resets must be asserted together at power-up for at least four cycles of
-each clock, with both clocks running.
+each clock, with both clocks running. The two resets may be released in either
+order. An ``APPLY`` or ``BIST_CTRL`` written while the core is in reset is
+carried out once the core reset has ended.
 
 Core reset alone (``rst_n``): windows, label tables, merge suppression,
 pipelines, rings, merge queues, border copies and queues, the event builder,
@@ -412,7 +428,8 @@ the output FIFO and the BIST controller return to empty or idle, and every
 configuration are untouched. After the reset ends, each partition and the top
 ask the ring for a reload, and the ring stations answer it as an apply of the
 held register, unchanged. The ports open once the core has captured it, a few
-``ring_clk`` cycles later. Counters in the core are cleared.
+``ring_clk`` cycles later. Counters in the core are cleared, and
+``BIST_STATUS`` and ``BIST_PARTS`` read 0 after the next snapshot.
 
 Ring reset alone (``ring_rst_n``): the stations' frame logic, ``CONFIG``
 copies, ``TMR_MASK``, ``SEU_COUNT`` and status copies return to their reset
@@ -426,7 +443,8 @@ reloads the reset value of ``CONFIG``.
 BIST
 ----
 
-A BIST start, from ``BIST_CTRL``, makes the top raise ``bist_hold``. All
+A BIST start, from ``BIST_CTRL``, makes the top raise ``bist_hold``. A start
+that arrives while a BIST runs is ignored. All
 sixteen ``mx_ready`` fall in the same cycle, the rings release all their hits,
 and the top waits until every partition reports ``bist_idle`` and its own
 queues, event builder and output FIFO are empty and the last word has been
@@ -439,7 +457,8 @@ with ``bist_expect`` when ``bist_check`` is high, two cycles after the read
 was sent, and keeps a sticky failure bit for each SRAM. The top compares the
 two FIFO SRAMs itself. At the end the top pulses ``bist_clear``, which clears
 windows, label tables, ring pointers, merge queues and suppression as a core
-reset does, while the configuration and the failure bits are kept.
+reset does, while the configuration and the failure bits are kept. The
+counters keep their values.
 ``bist_mode`` and ``bist_hold`` then fall, and the ports open, again all in
 the same cycle. The failure bits are read through a snapshot.
 
