@@ -72,11 +72,12 @@ A new hit matches an own-window entry when the entry is valid, its age ``d``
 is less than ``W`` and the two hits touch. The new hit takes the label of the
 oldest valid matching entry. If no entry matches, it takes the lowest label
 from 0 to 14 that is free. A label is free when no hit has used it since the
-last clear, or when its last hit is ``W`` or more crossings older than the new
-hit (age taken as for window entries, 256 or more counting as free). If no
-label is free, the hit gets label 15 and the region's ``UNCLUSTERED`` counter
-counts it. Taking a free label is an *allocation*, which starts a new
-generation of that label.
+last reset, BIST end or jump, or when its last hit is ``W`` or more crossings
+older than the new hit. The age is taken as for window entries, and a label
+whose age is 256 or more when a well-formed hit is processed stays free until
+it is allocated again. The idle clear frees no label. If no label is free, the
+hit gets label 15 and the region's ``UNCLUSTERED`` counter counts it. Taking a
+free label is an *allocation*, which starts a new generation of that label.
 
 A hit with label 15 enters its window and the border copies with its valid
 bit clear, so no later hit matches it, and it causes no merge record.
@@ -187,10 +188,17 @@ Each region counts the cycles in which its ``mx_valid`` is low, and restarts
 the count at every handshake. Every cycle of a BIST hold counts, with
 ``mx_valid`` high or low, since the hold closes the ports. Outside a hold, a
 cycle with ``mx_valid`` high and ``mx_ready`` low does not count, so
-back-pressure never clears a window. When the count reaches ``idle_limit``,
-the region clears its window, its label table and its merge suppression, and
-releases every hit in its ring. ``idle_limit`` must be set below the number of
-core cycles in 256 crossings. An ``idle_limit`` of 0 turns the idle clear off.
+back-pressure never clears a window.
+
+When the count reaches ``idle_limit``, the region clears its window and its
+merge suppression, and releases every hit in its ring. This idle clear keeps
+the label table and the newest timestamp, so every label stays busy until its
+last hit is ``W`` or more crossings older than a new hit, as described in
+Matching and labels. A hit of the region after the clear never matches one of
+its hits from before it, even one that it touches.
+
+``idle_limit`` must be set below the number of core cycles in 256 crossings.
+An ``idle_limit`` of 0 turns the idle clear off.
 
 Ports of ``hcl_top``
 --------------------

@@ -5,6 +5,7 @@ module hcl_window
   input  logic                rst_n,
   input  logic                test_enable,
   input  logic                clear,
+  input  logic                idle_clear,
   input  logic                update,
   /* verilator lint_off UNUSEDSIGNAL */
   input  decoded_t            hit,
@@ -215,6 +216,9 @@ module hcl_window
       entry_valid <= '0;
       label_used <= '0;
       newest <= 9'd0;
+    end else if (idle_clear) begin
+      // labels and the newest timestamp are kept, so every label stays busy until its last hit is W crossings old
+      entry_valid <= '0;
     end else if (update) begin
       entry_valid[0] <= any_match | any_free;
       for (int i = 1; i < DEPTH; i++) begin

@@ -117,21 +117,29 @@ package hcl_model_pkg;
         entry_label[region][slot] = LABEL_NONE;
         entry_pixels[region][slot] = 0;
       end
+    endfunction
+
+    function void clear_labels(int region);
       for (int label = 0; label < 15; label++) begin
         label_used[region][label] = 0;
         label_last[region][label] = '0;
       end
     endfunction
 
-    // idle limit, reset and BIST end
-    function void clear_region(int region);
-      clear_window(region);
+    function void clear_suppression(int region);
       for (int target = 0; target < 3; target++) begin
         sent_any[region][target] = 0;
         sent_label[region][target] = 0;
         sent_mask[region][target] = '0;
         alloc_since[region][target] = 0;
       end
+    endfunction
+
+    // reset and BIST end
+    function void clear_region(int region);
+      clear_window(region);
+      clear_labels(region);
+      clear_suppression(region);
     endfunction
 
     function void clear_all();
@@ -348,8 +356,12 @@ package hcl_model_pkg;
         ts = hit_ts(hits[region]);
         if (jump[region]) begin
           clear_window(region);
+          clear_labels(region);
           jumps++;
         end
+        for (int label = 0; label < 15; label++)
+          if (label_used[region][label] && age_of(ts, label_last[region][label]) >= 256)
+            label_used[region][label] = 0;
         for (int slot = 0; slot < DEPTH; slot++)
           if (entry_valid[region][slot] && age_of(ts, hit_ts(entry_hit[region][slot])) >= 256)
             entry_valid[region][slot] = 0;
@@ -379,14 +391,15 @@ package hcl_model_pkg;
         newest[region] = ts;
       end
 
-      // idle limit
+      // idle limit, keeping labels and the newest timestamp
       for (int region = 0; region < REGIONS; region++) begin
         if (accepted[region]) begin
           idle_count[region] = 0;
         end else if (!valid[region] && idle_count[region] < idle_limit) begin
           idle_count[region]++;
           if (idle_count[region] == idle_limit) begin
-            clear_region(region);
+            clear_window(region);
+            clear_suppression(region);
             idle_clears++;
           end
         end

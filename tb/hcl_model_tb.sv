@@ -151,7 +151,7 @@ module hcl_model_tb;
     single("jump far", 8, make_hit(10, pixel_addr(100, 0), 0, 310), 0);
     single("jump back", 8, make_hit(6, pixel_addr(5, 0), 0, 11), 0);
 
-    // idle limit clears the window
+    // idle limit clears the window and keeps the labels
     model.reset();
     model.idle_limit = 512;
     single("idle X", 9, make_hit(2, pixel_addr(5, 0), 0, 100), 0);
@@ -159,7 +159,17 @@ module hcl_model_tb;
     quiet(100);
     single("idle short", 9, make_hit(6, pixel_addr(6, 0), 0, 100), 1);
     quiet(600);
-    single("idle long", 9, make_hit(6, pixel_addr(6, 0), 0, 100), 0);
+    single("idle long", 9, make_hit(6, pixel_addr(6, 0), 0, 100), 2);
+    single("idle later", 9, make_hit(2, pixel_addr(5, 0), 0, 104), 0);
+
+    // a label seen 256 crossings old stays free
+    model.reset();
+    single("expiry X", 11, make_hit(2, pixel_addr(5, 0), 0, 0), 0);
+    single("expiry Y", 11, make_hit(6, pixel_addr(5, 0), 0, 0), 1);
+    single("expiry P", 11, make_hit(10, pixel_addr(100, 0), 0, 200), 0);
+    single("expiry Q", 11, make_hit(10, pixel_addr(200, 0), 0, 300), 0);
+    single("expiry R", 11, make_hit(12, pixel_addr(50, 0), 0, 1), 0);
+    single("expiry S", 11, make_hit(12, pixel_addr(150, 0), 0, 1), 1);
 
     // repeated own merge
     model.reset();

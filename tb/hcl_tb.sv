@@ -928,10 +928,10 @@ module hcl_tb;
   endfunction
 
   // directed steps: hits offered on one edge, waiting for every handshake
-  task automatic offer(int region, bit [23:0] hit);
+  task automatic offer(int region, bit [23:0] hit, int delay = 0);
     offer_t entry;
     entry.hit = hit;
-    entry.delay = 0;
+    entry.delay = delay;
     pending[region].push_back(entry);
   endtask
 
@@ -1441,6 +1441,29 @@ module hcl_tb;
     // counters in the core clear with a core reset
     core_reset(8);
     check_counters();
+
+    // an idle clear three crossings after a hit leaves its label busy, in a region of partitions 0 and 3
+    apply_config(4, 10);
+    begin
+      longint first_cycle[REGIONS];
+      int clears_before;
+      for (int region = 2; region <= 13; region += 11)
+        offer(region, make_hit(2, pixel_addr(40, 0), 0, 200));
+      step();
+      clears_before = model.idle_clears;
+      for (int region = 2; region <= 13; region += 11) begin
+        intent(last_label[region] == 0, "label 0 before the idle clear");
+        first_cycle[region] = last_accept_cycle[region];
+        offer(region, make_hit(12, pixel_addr(180, 0), 0, 203), 10);
+      end
+      step();
+      intent(model.idle_clears - clears_before == 2, "one idle clear in each region between the hits");
+      for (int region = 2; region <= 13; region += 11) begin
+        intent(last_accept_cycle[region] - first_cycle[region] == 12, "port quiet for 11 cycles between the hits");
+        intent(last_label[region] == 1, "label 0 busy three crossings after its hit, across the idle clear");
+      end
+    end
+    settle();
   endtask
 
   // BIST over the register ring
@@ -1686,6 +1709,7 @@ module hcl_tb;
     int target;
     int source_dc;
     int target_dc;
+    int source_label;
     source = side == 0 ? west : west + 1;
     target = side == 0 ? west + 1 : west;
     source_dc = side == 0 ? 15 : 0;
@@ -1696,8 +1720,9 @@ module hcl_tb;
     intent(last_label[target] == 2, "three labels in the target");
     send(source, make_hit(source_dc, pixel_addr(100, side ^ 1), 0, 90));
     intent(last_merges[source] == 1, "border merge naming label 0");
+    source_label = last_label[source];
     send(source, make_hit(source_dc, pixel_addr(101, side ^ 1), 0, 90));
-    intent(last_label[source] == 0 && last_merges[source] == 1, "border merge naming labels 0 and 2");
+    intent(last_label[source] == source_label && last_merges[source] == 1, "border merge naming labels 0 and 2");
     send(source, make_hit(source_dc, pixel_addr(101, side ^ 1), 0, 91));
     intent(last_merges[source] == 0, "border merge inside the last one suppressed");
     settle();
@@ -1745,6 +1770,17 @@ module hcl_tb;
     intent(last_label[13] == 1, "match W - 1 crossings back");
     settle();
 
+    // a label seen 256 crossings old stays free when the timestamps come round to it again
+    send(11, make_hit(2, pixel_addr(5, 0), 0, 0));
+    send(11, make_hit(6, pixel_addr(5, 0), 0, 0));
+    send(11, make_hit(10, pixel_addr(100, 0), 0, 200));
+    send(11, make_hit(10, pixel_addr(200, 0), 0, 300));
+    send(11, make_hit(12, pixel_addr(50, 0), 0, 1));
+    intent(last_label[11] == 0, "label 0 free 213 crossings after its last hit");
+    send(11, make_hit(12, pixel_addr(150, 0), 0, 1));
+    intent(last_label[11] == 1, "label 1 free after its age reached 256");
+    settle();
+
     // a quiet region across the timestamp wrap
     send(14, make_hit(2, pixel_addr(5, 0), 0, 100));
     send(14, make_hit(6, pixel_addr(5, 0), 0, 100));
@@ -1752,11 +1788,11 @@ module hcl_tb;
       send(15, make_hit(8, pixel_addr(200, 0), 0, ts % 512));
     cycles(100);
     send(14, make_hit(6, pixel_addr(6, 0), 0, 100));
-    intent(last_label[14] == 0, "window cleared by the idle limit");
+    intent(last_label[14] == 2, "window cleared by the idle limit, labels 0 and 1 still busy");
     send(14, make_hit(2, pixel_addr(5, 0), 0, 101));
     cycles(30);
     send(14, make_hit(2, pixel_addr(6, 0), 0, 102));
-    intent(last_label[14] == 1, "window kept over a short pause");
+    intent(last_label[14] == 3, "window kept over a short pause");
     settle();
 
     // one side of a border goes idle while the other stays busy
