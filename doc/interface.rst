@@ -185,17 +185,25 @@ Idle limit
 ----------
 
 Each region counts the cycles in which its ``mx_valid`` is low, and restarts
-the count at every handshake. Every cycle of a BIST hold counts, with
-``mx_valid`` high or low, since the hold closes the ports. Outside a hold, a
-cycle with ``mx_valid`` high and ``mx_ready`` low does not count, so
-back-pressure never clears a window.
+the count at every handshake, reset and BIST end. Every cycle of a BIST hold
+counts, with ``mx_valid`` high or low, since the hold closes the ports.
+Outside a hold, a cycle with ``mx_valid`` high and ``mx_ready`` low does not
+count, so back-pressure never clears a window. The count stops at
+``idle_limit``.
 
 When the count reaches ``idle_limit``, the region clears its window and its
-merge suppression, and releases every hit in its ring. This idle clear keeps
-the label table and the newest timestamp, so every label stays busy until its
-last hit is ``W`` or more crossings older than a new hit, as described in
-Matching and labels. A hit of the region after the clear never matches one of
-its hits from before it, even one that it touches.
+merge suppression, and releases every hit in its ring. This idle clear happens
+once until the count restarts. It keeps the label table and the newest
+timestamp, so every label stays busy until its last hit is ``W`` or more
+crossings older than a new hit, as described in Matching and labels. A hit of
+the region after the clear never matches one of its hits from before it, even
+one that it touches.
+
+A count at or above a newly applied ``idle_limit`` has reached it. The region
+then clears in the first cycle after the capture that has no handshake, unless
+it has already cleared since the count last restarted. A raised
+``idle_limit`` lets a count that stopped at the old limit run on to the new
+one, with no second clear.
 
 ``idle_limit`` must be set below the number of core cycles in 256 crossings.
 An ``idle_limit`` of 0 turns the idle clear off.

@@ -148,9 +148,11 @@ module hcl_region
 
   // idle limit
   logic [11:0] idle_count;
+  logic [11:0] idle_next;
   logic        idle_counting;
   logic        idle_reached;
   logic        idle_event;
+  logic        idle_done;
   logic        idle_stage0;
   logic        idle_stage1;
 
@@ -448,24 +450,31 @@ module hcl_region
   // idle limit
   // the clear is piped like a hit, so it never meets a hit in the window or on the edge stream
   // the limit is unknown until the configuration is loaded after power-up, so nothing counts before it
+  // the count stops at the limit, and a limit applied below a running count is reached at once
+  // idle_done allows one clear per idle period, since the count can stay at or above the limit for long
   assign idle_counting = cfg_loaded && !accept && (!mx_valid || hold);
-  assign idle_reached = cfg_loaded && cfg_idle_limit != 12'd0 && idle_count == cfg_idle_limit;
-  assign idle_event = idle_counting && cfg_idle_limit != 12'd0 && idle_count != cfg_idle_limit && idle_count + 12'd1 == cfg_idle_limit;
+  assign idle_next = idle_count + 12'(idle_counting && idle_count < cfg_idle_limit);
+  assign idle_reached = cfg_loaded && cfg_idle_limit != 12'd0 && idle_count >= cfg_idle_limit;
+  assign idle_event = cfg_loaded && cfg_idle_limit != 12'd0 && !accept && !idle_done && idle_next >= cfg_idle_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_count <= 12'd0;
+      idle_done <= 1'b0;
       idle_stage0 <= 1'b0;
       idle_stage1 <= 1'b0;
     end else if (clear) begin
       idle_count <= 12'd0;
+      idle_done <= 1'b0;
       idle_stage0 <= 1'b0;
       idle_stage1 <= 1'b0;
     end else begin
       if (accept) begin
         idle_count <= 12'd0;
-      end else if (idle_counting && idle_count != cfg_idle_limit) begin
-        idle_count <= idle_count + 12'd1;
+        idle_done <= 1'b0;
+      end else begin
+        idle_count <= idle_next;
+        idle_done <= idle_done || idle_event;
       end
       idle_stage0 <= idle_event;
       idle_stage1 <= idle_stage0;

@@ -75,6 +75,7 @@ package hcl_model_pkg;
     bit alloc_since[REGIONS][3];
 
     int idle_count[REGIONS];
+    bit idle_done[REGIONS];
     int unclustered[REGIONS];
     int malformed[REGIONS];
     int idle_clears;
@@ -100,6 +101,7 @@ package hcl_model_pkg;
         has_newest[region] = 0;
         newest[region] = '0;
         idle_count[region] = 0;
+        idle_done[region] = 0;
         unclustered[region] = 0;
         malformed[region] = 0;
         result_merges[region].delete();
@@ -147,6 +149,7 @@ package hcl_model_pkg;
         clear_region(region);
         has_newest[region] = 0;
         idle_count[region] = 0;
+        idle_done[region] = 0;
       end
     endfunction
 
@@ -391,17 +394,20 @@ package hcl_model_pkg;
         newest[region] = ts;
       end
 
-      // idle limit, keeping labels and the newest timestamp
+      // idle limit, once per idle period, keeping labels and the newest timestamp
       for (int region = 0; region < REGIONS; region++) begin
         if (accepted[region]) begin
           idle_count[region] = 0;
-        end else if (!valid[region] && idle_count[region] < idle_limit) begin
+          idle_done[region] = 0;
+          continue;
+        end
+        if (!valid[region] && idle_count[region] < idle_limit)
           idle_count[region]++;
-          if (idle_count[region] == idle_limit) begin
-            clear_window(region);
-            clear_suppression(region);
-            idle_clears++;
-          end
+        if (idle_limit != 0 && idle_count[region] >= idle_limit && !idle_done[region]) begin
+          clear_window(region);
+          clear_suppression(region);
+          idle_done[region] = 1;
+          idle_clears++;
         end
       end
     endfunction

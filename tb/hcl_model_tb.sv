@@ -162,6 +162,22 @@ module hcl_model_tb;
     single("idle long", 9, make_hit(6, pixel_addr(6, 0), 0, 100), 2);
     single("idle later", 9, make_hit(2, pixel_addr(5, 0), 0, 104), 0);
 
+    // a limit lowered below the count clears once, and raised again it clears no more
+    model.reset();
+    model.idle_limit = 400;
+    single("lowered X", 9, make_hit(2, pixel_addr(40, 0), 0, 40), 0);
+    single("lowered E", 9, make_hit(12, pixel_addr(180, 0), 0, 40), 1);
+    quiet(236);
+    model.idle_limit = 60;
+    quiet(1);
+    model.idle_limit = 400;
+    quiet(400);
+    if (model.idle_clears != REGIONS) begin
+      $display("model check lowered limit: %0d idle clears, expected one in each region", model.idle_clears);
+      errors++;
+    end
+    single("lowered next", 9, make_hit(12, pixel_addr(180, 1), 0, 40), 2);
+
     // a label seen 256 crossings old stays free
     model.reset();
     single("expiry X", 11, make_hit(2, pixel_addr(5, 0), 0, 0), 0);

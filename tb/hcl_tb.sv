@@ -173,6 +173,7 @@ module hcl_tb;
   int last_merges[REGIONS];
   int watch_region = -1;
   int idle_events[REGIONS];
+  int applying_idle_limit = -1;
   int full_events[REGIONS];
   int bist_events = 0;
   int watch_accepted = 0;
@@ -406,6 +407,10 @@ module hcl_tb;
     merges_left.delete(front.id);
   endfunction
 
+  function automatic int idle_release_count(int limit);
+    return limit > 3 ? limit - 3 : 1;
+  endfunction
+
   function automatic bit released(int region, expect_t entry);
     return entry.aged || idle_events[region] != entry.idle_mark || full_events[region] != entry.full_mark ||
            bist_events != entry.bist_mark;
@@ -548,7 +553,8 @@ module hcl_tb;
 
       // release conditions; the idle one opens three cycles early to cover the exact edge of the limit
       for (int region = 0; region < REGIONS; region++) begin
-        if (model.idle_count[region] == (model.idle_limit > 3 ? model.idle_limit - 3 : 1))
+        if (model.idle_count[region] == idle_release_count(model.idle_limit) ||
+            (applying_idle_limit > 0 && model.idle_count[region] == idle_release_count(applying_idle_limit)))
           idle_events[region]++;
         if (accepted_region[region] - output_region[region] >= RING_LIMIT)
           full_events[region]++;
@@ -821,10 +827,21 @@ module hcl_tb;
 
   task automatic apply_config(int window, int idle);
     ring_write(BROADCAST, REG_CONFIG, config_value(window, idle));
+    apply_written(window, idle);
+  endtask
+
+  // The core captures the apply at a time that the bench does not see, so until the apply has ended a region may
+  // release its hits by the new idle limit as well as by the old one.
+  task automatic apply_written(int window, int idle);
+    applying_idle_limit = idle;
+    for (int region = 0; region < REGIONS; region++)
+      if (idle > 0 && model.idle_count[region] >= idle_release_count(idle))
+        idle_events[region]++;
     ring_write(BROADCAST, REG_APPLY, 16'h0001);
     wait_apply(4);
     model.window_crossings = window;
     model.idle_limit = idle;
+    applying_idle_limit = -1;
   endtask
 
   task automatic snapshot();
@@ -1462,6 +1479,38 @@ module hcl_tb;
         intent(last_accept_cycle[region] - first_cycle[region] == 12, "port quiet for 11 cycles between the hits");
         intent(last_label[region] == 1, "label 0 busy three crossings after its hit, across the idle clear");
       end
+    end
+    settle();
+
+    // an idle limit applied below the running count clears at the capture, and the cleared labels stay busy
+    // by their timestamps 512 crossings later
+    apply_config(4, 400);
+    ring_write(BROADCAST, REG_CONFIG, config_value(4, 60));
+    begin
+      longint last_cycle;
+      for (int region = 2; region <= 13; region += 11)
+        offer(region, make_hit(2, pixel_addr(40, 0), 0, 40));
+      step();
+      for (int region = 2; region <= 13; region += 11)
+        offer(region, make_hit(12, pixel_addr(180, 0), 0, 40));
+      step();
+      last_cycle = cycle;
+      for (int region = 2; region <= 13; region += 11)
+        intent(last_label[region] == 1 && expected[region].size() == 2, "two hits held with labels 0 and 1");
+      // the core captures the apply 236 cycles after the last hit
+      cycles(26);
+      apply_written(4, 60);
+      $display("lowered idle limit confirmed %0d cycles after the last hit", cycle - last_cycle);
+      for (int region = 2; region <= 13; region += 11)
+        if (expected[region].size() != 0)
+          fail($sformatf("region %0d still holds %0d hits %0d cycles after its last hit, idle limit lowered to 60",
+                         region, expected[region].size(), cycle - last_cycle));
+      cycles(int'(last_cycle + 1705 - cycle));
+      for (int region = 2; region <= 13; region += 11)
+        offer(region, make_hit(12, pixel_addr(180, 1), 0, 40));
+      step();
+      for (int region = 2; region <= 13; region += 11)
+        intent(last_label[region] == 2 && last_merges[region] == 0, "new label beside the cleared hit");
     end
     settle();
   endtask
