@@ -75,6 +75,7 @@ package hcl_model_pkg;
     bit alloc_since[REGIONS][3];
 
     int idle_count[REGIONS];
+    bit idle_done[REGIONS];
     int unclustered[REGIONS];
     int malformed[REGIONS];
     int idle_clears;
@@ -100,6 +101,7 @@ package hcl_model_pkg;
         has_newest[region] = 0;
         newest[region] = '0;
         idle_count[region] = 0;
+        idle_done[region] = 0;
         unclustered[region] = 0;
         malformed[region] = 0;
         result_merges[region].delete();
@@ -117,15 +119,16 @@ package hcl_model_pkg;
         entry_label[region][slot] = LABEL_NONE;
         entry_pixels[region][slot] = 0;
       end
+    endfunction
+
+    function void clear_labels(int region);
       for (int label = 0; label < 15; label++) begin
         label_used[region][label] = 0;
         label_last[region][label] = '0;
       end
     endfunction
 
-    // idle limit, reset and BIST end
-    function void clear_region(int region);
-      clear_window(region);
+    function void clear_suppression(int region);
       for (int target = 0; target < 3; target++) begin
         sent_any[region][target] = 0;
         sent_label[region][target] = 0;
@@ -134,11 +137,19 @@ package hcl_model_pkg;
       end
     endfunction
 
+    // reset and BIST end
+    function void clear_region(int region);
+      clear_window(region);
+      clear_labels(region);
+      clear_suppression(region);
+    endfunction
+
     function void clear_all();
       for (int region = 0; region < REGIONS; region++) begin
         clear_region(region);
         has_newest[region] = 0;
         idle_count[region] = 0;
+        idle_done[region] = 0;
       end
     endfunction
 
@@ -348,8 +359,12 @@ package hcl_model_pkg;
         ts = hit_ts(hits[region]);
         if (jump[region]) begin
           clear_window(region);
+          clear_labels(region);
           jumps++;
         end
+        for (int label = 0; label < 15; label++)
+          if (label_used[region][label] && age_of(ts, label_last[region][label]) >= 256)
+            label_used[region][label] = 0;
         for (int slot = 0; slot < DEPTH; slot++)
           if (entry_valid[region][slot] && age_of(ts, hit_ts(entry_hit[region][slot])) >= 256)
             entry_valid[region][slot] = 0;
@@ -379,16 +394,20 @@ package hcl_model_pkg;
         newest[region] = ts;
       end
 
-      // idle limit
+      // idle limit, once per idle period, keeping labels and the newest timestamp
       for (int region = 0; region < REGIONS; region++) begin
         if (accepted[region]) begin
           idle_count[region] = 0;
-        end else if (!valid[region] && idle_count[region] < idle_limit) begin
+          idle_done[region] = 0;
+          continue;
+        end
+        if (!valid[region] && idle_count[region] < idle_limit)
           idle_count[region]++;
-          if (idle_count[region] == idle_limit) begin
-            clear_region(region);
-            idle_clears++;
-          end
+        if (idle_limit != 0 && idle_count[region] >= idle_limit && !idle_done[region]) begin
+          clear_window(region);
+          clear_suppression(region);
+          idle_done[region] = 1;
+          idle_clears++;
         end
       end
     endfunction
