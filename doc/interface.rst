@@ -121,12 +121,24 @@ merge records: one for its own region and one for one neighbor. The first
 region of the matrix has no western neighbor and the last no eastern one.
 
 Repeated merges are suppressed. For each region and each target (own, west,
-east) the design keeps the last merge sent: its label ``L`` and the union
-``M`` of its two masks. A new merge with label ``L`` whose masks lie inside
-``M`` is not sent, unless a label was allocated in the new hit's region or in
-the target region in the same cycle or since that merge was sent. A merge
-that is sent replaces ``M`` by ``M`` or its masks if ``L`` is unchanged and no
-such allocation happened, and by its own masks otherwise.
+east) the design keeps a label ``L``, a before mask ``B`` and a valid bit. A
+new merge is not sent when the kept state is valid, the new hit's label is
+``L``, the merge's after mask is empty and its before mask lies inside ``B``.
+A merge that is sent makes the kept state valid and sets ``L`` to its label.
+It adds its before mask to ``B`` when the kept state was valid with the same
+``L``, and otherwise replaces ``B`` by its before mask. A merge that is not
+sent leaves the kept state as it is.
+
+Every well-formed hit whose timestamp differs from that of the previous
+well-formed hit of its region makes the kept state of that region invalid
+before its own merges are judged, whether or not it has a label or causes a
+merge. Suppression therefore acts only among hits of one region with one
+timestamp, in the order in which the region accepted them. Allocations and
+the hits of other regions do not enter the rule. Within one crossing the new
+hit's label is one generation, and bit ``n`` of a before mask names one
+generation of target label ``n``, so a merge that is not sent names no pair
+of generations that a sent merge has not already joined. After masks are not
+kept, so a merge with an after mask is always sent.
 
 Records and output words
 ------------------------

@@ -8,13 +8,11 @@ module hcl_border_compare (
   input  logic        west_valid,
   input  logic [23:0] west_hit,
   input  logic [3:0]  west_label,
-  input  logic        west_new,
   input  logic        west_clear,
 
   input  logic        east_valid,
   input  logic [23:0] east_hit,
   input  logic [3:0]  east_label,
-  input  logic        east_new,
   input  logic        east_clear,
 
   output logic        west_record_valid,
@@ -203,21 +201,25 @@ module hcl_border_compare (
   logic [8:0]  east_found_ts;
   logic [14:0] east_found_before;
   logic [14:0] east_found_after;
-  logic        allocated;
+  logic        west_moved;
+  logic        east_moved;
   logic        west_cleared;
   logic        east_cleared;
 
+  // the newest entry of each copy holds the previous hit of its region
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       west_found <= 1'b0;
       east_found <= 1'b0;
-      allocated <= 1'b0;
+      west_moved <= 1'b0;
+      east_moved <= 1'b0;
       west_cleared <= 1'b0;
       east_cleared <= 1'b0;
     end else begin
       west_found <= west_labelled && ((west_before | west_after) != '0);
       east_found <= east_labelled && ((east_before | east_after) != '0);
-      allocated <= (west_valid && west_new) || (east_valid && east_new);
+      west_moved <= west_valid && (west_ts != west_entry_ts[0]);
+      east_moved <= east_valid && (east_ts != east_entry_ts[0]);
       west_cleared <= west_clear;
       east_cleared <= east_clear;
     end
@@ -237,27 +239,29 @@ module hcl_border_compare (
   // stage 5: suppression and records
   logic [1:0]       found;
   logic [1:0][3:0]  found_label;
-  logic [1:0][14:0] found_mask;
+  logic [1:0][14:0] found_before;
+  logic [1:0]       found_later;
+  logic [1:0]       moved;
   logic [1:0]       region_cleared;
   logic [1:0]       remembered;
   logic [1:0][3:0]  last_label;
-  logic [1:0][14:0] last_mask;
-  logic [1:0]       allocated_since;
+  logic [1:0][14:0] last_before;
   logic [1:0]       known;
   logic [1:0]       covered;
   logic [1:0]       send;
 
   assign found = {east_found, west_found};
   assign found_label = {east_found_label, west_found_label};
-  assign found_mask = {east_found_before | east_found_after, west_found_before | west_found_after};
+  assign found_before = {east_found_before, west_found_before};
+  assign found_later = {east_found_after != '0, west_found_after != '0};
+  assign moved = {east_moved, west_moved};
   assign region_cleared = {east_cleared, west_cleared};
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      known[side] = remembered[side] && !region_cleared[side]
-                 && (last_label[side] == found_label[side])
-                 && !allocated_since[side] && !allocated;
-      covered[side] = known[side] && ((found_mask[side] & ~last_mask[side]) == '0);
+      known[side] = remembered[side] && !region_cleared[side] && !moved[side]
+                 && (last_label[side] == found_label[side]);
+      covered[side] = known[side] && !found_later[side] && ((found_before[side] & ~last_before[side]) == '0);
       send[side] = found[side] && !covered[side];
     end
   end
@@ -265,18 +269,14 @@ module hcl_border_compare (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remembered <= '0;
-      allocated_since <= '0;
     end else if (bist_clear) begin
       remembered <= '0;
-      allocated_since <= '0;
     end else begin
       for (int side = 0; side < 2; side++) begin
         if (send[side]) begin
           remembered[side] <= 1'b1;
-          allocated_since[side] <= 1'b0;
         end else begin
-          remembered[side] <= remembered[side] && !region_cleared[side];
-          allocated_since[side] <= allocated_since[side] || allocated;
+          remembered[side] <= remembered[side] && !region_cleared[side] && !moved[side];
         end
       end
     end
@@ -286,7 +286,7 @@ module hcl_border_compare (
     for (int side = 0; side < 2; side++) begin
       if (send[side]) begin
         last_label[side] <= found_label[side];
-        last_mask[side] <= known[side] ? (last_mask[side] | found_mask[side]) : found_mask[side];
+        last_before[side] <= known[side] ? (last_before[side] | found_before[side]) : found_before[side];
       end
     end
   end

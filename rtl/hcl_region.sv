@@ -102,6 +102,7 @@ module hcl_region
   logic [23:0] result_hit;
   logic [3:0]  result_label;
   logic        result_alloc;
+  logic        result_moved;
   logic [14:0] result_own;
   logic        result_east;
   logic [14:0] result_before;
@@ -117,18 +118,17 @@ module hcl_region
   logic [14:0]  border_before;
   logic [14:0]  border_after;
   logic [14:0]  border_union;
-  logic [2:0]   target_alloc;
   logic [2:0]   want;
-  logic [2:0][14:0] want_mask;
+  logic [2:0][14:0] want_before;
+  logic [2:0]   want_after;
   logic [2:0]   send;
   logic         push;
   merge_entry_t push_entry;
 
   // merge suppression, own, west and east
-  logic [2:0]       last_valid;
-  logic [2:0][3:0]  last_label;
-  logic [2:0][14:0] last_mask;
-  logic [2:0]       last_dirty;
+  logic [2:0]       kept_valid;
+  logic [2:0][3:0]  kept_label;
+  logic [2:0][14:0] kept_before;
   logic [2:0]       same_merge;
 
   // ring write request
@@ -273,6 +273,7 @@ module hcl_region
   always_ff @(posedge clk) begin
     if (window_update) begin
       result_hit <= hit.hit;
+      result_moved <= hit_ts != result_hit[8:0];
       result_label <= window_label;
       result_own <= window_mask;
       result_east <= east_side;
@@ -293,7 +294,6 @@ module hcl_region
       neighbor_out.hit_column[j] = hit.mask[j][0];
     end
     neighbor_out.result_label = result_label;
-    neighbor_out.result_alloc = result_alloc;
   end
 
   // stage 3, merges
@@ -307,46 +307,46 @@ module hcl_region
   assign border_after = result_after | (pair_onehot & {15{result_pair_after}});
   assign border_union = border_before | border_after;
 
-  assign target_alloc[0] = result_alloc;
-  assign target_alloc[1] = result_alloc || (west_present && west_in.result_alloc);
-  assign target_alloc[2] = result_alloc || (east_present && east_in.result_alloc);
-
   assign want[0] = labelled && own_mask != 15'd0;
   assign want[1] = labelled && !result_east && border_union != 15'd0;
   assign want[2] = labelled && result_east && border_union != 15'd0;
-  assign want_mask[0] = own_mask;
-  assign want_mask[1] = border_union;
-  assign want_mask[2] = border_union;
+  assign want_before[0] = own_mask;
+  assign want_before[1] = border_before;
+  assign want_before[2] = border_before;
+  assign want_after[0] = 1'b0;
+  assign want_after[1] = border_after != 15'd0;
+  assign want_after[2] = border_after != 15'd0;
 
-  // a repeat of the last merge to a target is dropped unless a label was allocated since
+  // A merge is dropped only when merges of the same label sent in the same crossing already named every label of
+  // its before mask, so the kept state lapses at the first hit of another crossing, label 15 hits included.
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      same_merge[t] = last_valid[t] && last_label[t] == result_label && !last_dirty[t] && !target_alloc[t];
-      send[t] = want[t] && !(same_merge[t] && (want_mask[t] & ~last_mask[t]) == 15'd0);
+      same_merge[t] = kept_valid[t] && !result_moved && kept_label[t] == result_label;
+      send[t] = want[t] && !(same_merge[t] && !want_after[t] && (want_before[t] & ~kept_before[t]) == 15'd0);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_valid <= '0;
-      last_label <= '0;
-      last_mask <= '0;
-      last_dirty <= '0;
+      kept_valid <= '0;
     end else if (clear || result_clear) begin
-      last_valid <= '0;
-      last_label <= '0;
-      last_mask <= '0;
-      last_dirty <= '0;
+      kept_valid <= '0;
     end else begin
       for (int t = 0; t < 3; t++) begin
         if (send[t]) begin
-          last_valid[t] <= 1'b1;
-          last_label[t] <= result_label;
-          last_mask[t] <= same_merge[t] ? (last_mask[t] | want_mask[t]) : want_mask[t];
-          last_dirty[t] <= 1'b0;
-        end else begin
-          last_dirty[t] <= last_dirty[t] | target_alloc[t];
+          kept_valid[t] <= 1'b1;
+        end else if (result_valid && result_moved) begin
+          kept_valid[t] <= 1'b0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 3; t++) begin
+      if (send[t]) begin
+        kept_label[t] <= result_label;
+        kept_before[t] <= same_merge[t] ? (kept_before[t] | want_before[t]) : want_before[t];
       end
     end
   end

@@ -18,7 +18,6 @@ package hcl_region_pkg;
     logic [8:0]          hit_ts;
     logic [2:0]          hit_column;
     logic [3:0]          result_label;
-    logic                result_alloc;
   } neighbor_t;
 
   // decode register

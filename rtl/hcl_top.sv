@@ -268,12 +268,13 @@ module hcl_top (
     .scan_out    (scan_out[63:48])
   );
 
-  // the west edge of u_part0 and the east edge of u_part3 have no border
+  // the west edge of u_part0 and the east edge of u_part3 have no border, and no border compare reads the
+  // allocation flags
   logic unused_outer_edges;
 
-  assign unused_outer_edges = ^{edge_w_valid[0], edge_w_hit[0], edge_w_label[0], edge_w_new[0],
-                                edge_w_clear[0], edge_e_valid[3], edge_e_hit[3], edge_e_label[3],
-                                edge_e_new[3], edge_e_clear[3]};
+  assign unused_outer_edges = ^{edge_w_valid[0], edge_w_hit[0], edge_w_label[0], edge_w_clear[0],
+                                edge_e_valid[3], edge_e_hit[3], edge_e_label[3], edge_e_clear[3],
+                                edge_w_new, edge_e_new};
 
   // top scan chains are stitched in the layout
   logic unused_scan;
@@ -303,12 +304,10 @@ module hcl_top (
       .west_valid       (edge_e_valid[border]),
       .west_hit         (edge_e_hit[border]),
       .west_label       (edge_e_label[border]),
-      .west_new         (edge_e_new[border]),
       .west_clear       (edge_e_clear[border]),
       .east_valid       (edge_w_valid[border+1]),
       .east_hit         (edge_w_hit[border+1]),
       .east_label       (edge_w_label[border+1]),
-      .east_new         (edge_w_new[border+1]),
       .east_clear       (edge_w_clear[border+1]),
       .west_record_valid(queue_push[2*border]),
       .west_record      (queue_record[2*border]),

@@ -68,11 +68,10 @@ package hcl_model_pkg;
     bit label_used[REGIONS][15];
     bit [8:0] label_last[REGIONS][15];
 
-    // suppression per region and target
-    bit sent_any[REGIONS][3];
-    int sent_label[REGIONS][3];
-    bit [14:0] sent_mask[REGIONS][3];
-    bit alloc_since[REGIONS][3];
+    // suppression per region and target, valid while the region's timestamp stays the same
+    bit kept_valid[REGIONS][3];
+    int kept_label[REGIONS][3];
+    bit [14:0] kept_before[REGIONS][3];
 
     int idle_count[REGIONS];
     int unclustered[REGIONS];
@@ -127,10 +126,9 @@ package hcl_model_pkg;
     function void clear_region(int region);
       clear_window(region);
       for (int target = 0; target < 3; target++) begin
-        sent_any[region][target] = 0;
-        sent_label[region][target] = 0;
-        sent_mask[region][target] = '0;
-        alloc_since[region][target] = 0;
+        kept_valid[region][target] = 0;
+        kept_label[region][target] = 0;
+        kept_before[region][target] = '0;
       end
     endfunction
 
@@ -181,8 +179,6 @@ package hcl_model_pkg;
       int columns[REGIONS][4];
       int count[REGIONS];
       bit jump[REGIONS];
-      bit alloc_now[REGIONS];
-      bit sent[REGIONS][3];
       bit [14:0] before_mask[REGIONS][3];
       bit [14:0] after_mask[REGIONS][3];
       bit live[REGIONS];
@@ -193,10 +189,8 @@ package hcl_model_pkg;
         result_malformed[region] = 0;
         result_alloc[region] = 0;
         jump[region] = 0;
-        alloc_now[region] = 0;
         live[region] = 0;
         for (int target = 0; target < 3; target++) begin
-          sent[region][target] = 0;
           before_mask[region][target] = '0;
           after_mask[region][target] = '0;
         end
@@ -247,7 +241,6 @@ package hcl_model_pkg;
               unclustered[region]++;
           end else begin
             result_alloc[region] = 1;
-            alloc_now[region] = 1;
             allocations++;
           end
         end
@@ -297,46 +290,36 @@ package hcl_model_pkg;
       end
 
       // merge records and suppression
+      // every well-formed hit with a timestamp other than its region's newest ends the kept state
       for (int region = 0; region < REGIONS; region++) begin
-        if (!live[region] || result_label[region] == LABEL_NONE)
+        if (!live[region])
+          continue;
+        if (!has_newest[region] || hit_ts(hits[region]) != newest[region])
+          for (int target = 0; target < 3; target++)
+            kept_valid[region][target] = 0;
+        if (result_label[region] == LABEL_NONE)
           continue;
         for (int target = 0; target < 3; target++) begin
           int target_region;
-          bit allocated;
-          bit [14:0] named;
-          named = before_mask[region][target] | after_mask[region][target];
-          if (named == '0)
+          bit same;
+          if ((before_mask[region][target] | after_mask[region][target]) == '0)
             continue;
           target_region = target == TARGET_OWN ? region : (target == TARGET_WEST ? region - 1 : region + 1);
-          allocated = alloc_since[region][target] | alloc_now[region] | alloc_now[target_region];
-          if (sent_any[region][target] && sent_label[region][target] == result_label[region] &&
-              (named & ~sent_mask[region][target]) == '0 && !allocated) begin
+          same = kept_valid[region][target] && kept_label[region][target] == result_label[region];
+          if (same && after_mask[region][target] == '0 &&
+              (before_mask[region][target] & ~kept_before[region][target]) == '0) begin
             suppressed++;
             continue;
           end
-          if (sent_any[region][target] && sent_label[region][target] == result_label[region] && !allocated)
-            sent_mask[region][target] |= named;
+          if (same)
+            kept_before[region][target] |= before_mask[region][target];
           else
-            sent_mask[region][target] = named;
-          sent_any[region][target] = 1;
-          sent_label[region][target] = result_label[region];
-          sent[region][target] = 1;
+            kept_before[region][target] = before_mask[region][target];
+          kept_valid[region][target] = 1;
+          kept_label[region][target] = result_label[region];
           result_merges[region].push_back(merge_word(region, target_region, hit_ts(hits[region]),
                                                      result_label[region], before_mask[region][target],
                                                      after_mask[region][target]));
-        end
-      end
-
-      for (int region = 0; region < REGIONS; region++) begin
-        for (int target = 0; target < 3; target++) begin
-          int target_region;
-          target_region = target == TARGET_OWN ? region : (target == TARGET_WEST ? region - 1 : region + 1);
-          if (target_region < 0 || target_region >= REGIONS)
-            continue;
-          if (sent[region][target])
-            alloc_since[region][target] = 0;
-          else if (alloc_now[region] || alloc_now[target_region])
-            alloc_since[region][target] = 1;
         end
       end
 

@@ -110,7 +110,8 @@ module hcl_model_tb;
     single("generation Q", 1, make_hit(0, pixel_addr(12, 0), 0, 104), 0);
     single("generation H2", 0, make_hit(15, pixel_addr(11, 1), 0, 102), 0,
            '{merge_word(0, 1, 102, 0, 15'b1, 15'b1)});
-    single("generation H3", 0, make_hit(15, pixel_addr(11, 1), 0, 102), 0);
+    single("generation H3", 0, make_hit(15, pixel_addr(11, 1), 0, 102), 0,
+           '{merge_word(0, 1, 102, 0, 15'b1, 15'b1)});
 
     // same-edge pair across the border of partitions 0 and 1
     model.reset();
@@ -168,8 +169,8 @@ module hcl_model_tb;
     single("repeat C", 10, make_hit(2, pixel_addr(11, 0), 0, 200), 0, '{merge_word(10, 10, 200, 0, 15'b10, 15'b0)});
     single("repeat D", 10, make_hit(2, pixel_addr(11, 0), 0, 200), 0);
     single("repeat E", 10, make_hit(8, pixel_addr(50, 0), 0, 200), 2);
-    single("repeat F", 10, make_hit(2, pixel_addr(11, 1), 0, 200), 0, '{merge_word(10, 10, 200, 0, 15'b10, 15'b0)});
-    single("repeat G", 10, make_hit(2, pixel_addr(11, 1), 0, 200), 0);
+    single("repeat F", 10, make_hit(2, pixel_addr(11, 1), 0, 200), 0);
+    single("repeat G", 10, make_hit(2, pixel_addr(11, 1), 0, 201), 0, '{merge_word(10, 10, 201, 0, 15'b10, 15'b0)});
 
     if (errors == 0)
       $display("BENCH PASS");

@@ -1674,7 +1674,7 @@ module hcl_tb;
         send(0, make_hit(15, pixel_addr(11, 1), 0, 102));
         intent(last_merges[0] == 1, "merge after a new generation in the target");
         send(0, make_hit(15, pixel_addr(11, 1), 0, 102));
-        intent(last_merges[0] == 0, "repeated merge suppressed");
+        intent(last_merges[0] == 1, "repeated merge with an after mask sent");
       end
     endcase
     settle();
@@ -1698,8 +1698,10 @@ module hcl_tb;
     intent(last_merges[source] == 1, "border merge naming label 0");
     send(source, make_hit(source_dc, pixel_addr(101, side ^ 1), 0, 90));
     intent(last_label[source] == 0 && last_merges[source] == 1, "border merge naming labels 0 and 2");
+    send(source, make_hit(source_dc, pixel_addr(100, side ^ 1), 0, 90));
+    intent(last_merges[source] == 0, "border merge inside the last ones suppressed");
     send(source, make_hit(source_dc, pixel_addr(101, side ^ 1), 0, 91));
-    intent(last_merges[source] == 0, "border merge inside the last one suppressed");
+    intent(last_merges[source] == 1, "border merge in the next crossing");
     settle();
   endtask
 
@@ -1797,9 +1799,9 @@ module hcl_tb;
     intent(last_merges[10] == 0, "own merge repeated");
     send(10, make_hit(8, pixel_addr(50, 0), 0, 200));
     send(10, make_hit(2, pixel_addr(11, 1), 0, 200));
-    intent(last_merges[10] == 1, "own merge after an allocation");
-    send(10, make_hit(2, pixel_addr(11, 1), 0, 200));
-    intent(last_merges[10] == 0, "own merge repeated again");
+    intent(last_merges[10] == 0, "own merge repeated after an allocation");
+    send(10, make_hit(2, pixel_addr(11, 1), 0, 201));
+    intent(last_merges[10] == 1, "own merge in the next crossing");
     send(3, make_hit(15, pixel_addr(60, 1), 0, 70));
     send(4, make_hit(0, pixel_addr(60, 0), 0, 70));
     intent(last_merges[4] == 1, "border merge");
@@ -1807,9 +1809,9 @@ module hcl_tb;
     intent(last_merges[4] == 0, "border merge repeated");
     send(3, make_hit(5, pixel_addr(150, 0), 0, 70));
     send(4, make_hit(0, pixel_addr(59, 0), 0, 70));
-    intent(last_merges[4] == 1, "border merge after an allocation in the target");
-    send(4, make_hit(0, pixel_addr(61, 0), 0, 70));
-    intent(last_merges[4] == 0, "border merge repeated again");
+    intent(last_merges[4] == 0, "border merge repeated after an allocation in the target");
+    send(4, make_hit(0, pixel_addr(61, 0), 0, 71));
+    intent(last_merges[4] == 1, "border merge in the next crossing");
     settle();
 
     // a repeated border merge that names one more target label is sent, at every partition border and both ways
