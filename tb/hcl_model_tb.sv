@@ -113,6 +113,23 @@ module hcl_model_tb;
     single("generation H3", 0, make_hit(15, pixel_addr(11, 1), 0, 102), 0,
            '{merge_word(0, 1, 102, 0, 15'b1, 15'b1)});
 
+    // a second generation in the target before the first merge, reached one and three crossings later
+    for (int later = 0; later < 2; later++) begin
+      model.reset();
+      single("second P", 2, make_hit(0, pixel_addr(70, 0), 0, 100), 0);
+      single("second Q", 2, make_hit(0, pixel_addr(73, 0), 0, 104), 0);
+      single("second H1", 1, make_hit(15, pixel_addr(70, 1), 0, 102), 0,
+             '{merge_word(1, 2, 102, 0, 15'b1, 15'b0)});
+      if (later) begin
+        single("second H2 later", 1, make_hit(15, pixel_addr(71, 1), 3, 105), 0,
+               '{merge_word(1, 2, 105, 0, 15'b1, 15'b0)});
+        single("second H3 repeat", 1, make_hit(15, pixel_addr(72, 1), 0, 105), 0);
+      end else begin
+        single("second H2", 1, make_hit(15, pixel_addr(71, 1), 3, 103), 0,
+               '{merge_word(1, 2, 103, 0, 15'b1, 15'b1)});
+      end
+    end
+
     // same-edge pair across the border of partitions 0 and 1
     model.reset();
     model.window_crossings = 2;

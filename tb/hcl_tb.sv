@@ -1680,6 +1680,39 @@ module hcl_tb;
     settle();
   endtask
 
+  // The target region's label 0 starts a second generation at ts 104 before the source's first merge at ts 102 is
+  // sent. The source's next hit, at ts 103 or 105, reaches that generation and its merge must be sent.
+  task automatic second_generation(int west, bit later);
+    send(west + 1, make_hit(0, pixel_addr(70, 0), 0, 100));
+    send(west + 1, make_hit(0, pixel_addr(73, 0), 0, 104));
+    intent(last_label[west + 1] == 0, "second generation of label 0 in the target");
+    send(west, make_hit(15, pixel_addr(70, 1), 0, 102));
+    intent(last_label[west] == 0 && last_merges[west] == 1, "merge naming the first generation");
+    send(west, make_hit(15, pixel_addr(71, 1), 3, later ? 105 : 103));
+    intent(last_label[west] == 0 && last_merges[west] == 1,
+           later ? "merge naming the second generation alone" : "merge naming both generations");
+    if (later) begin
+      send(west, make_hit(15, pixel_addr(72, 1), 0, 105));
+      intent(last_label[west] == 0 && last_merges[west] == 0, "merge repeated in one crossing suppressed");
+    end
+    settle();
+  endtask
+
+  // the source's timestamp comes round to the crossing of a merge that it sent, and the same merge is sent again
+  task automatic wrapped_crossing(int west);
+    send(west + 1, make_hit(0, pixel_addr(50, 0), 0, 10));
+    send(west, make_hit(15, pixel_addr(50, 1), 0, 10));
+    intent(last_merges[west] == 1, "merge at ts 10");
+    for (int ts = 200; ts <= 400; ts += 200) begin
+      send(west, make_hit(8, pixel_addr(200, 0), 0, ts));
+      send(west + 1, make_hit(8, pixel_addr(200, 0), 0, ts));
+    end
+    send(west + 1, make_hit(0, pixel_addr(50, 0), 0, 10));
+    send(west, make_hit(15, pixel_addr(50, 1), 0, 10));
+    intent(last_merges[west] == 1, "merge at ts 10 again, 512 crossings later");
+    settle();
+  endtask
+
   // the target region holds labels 0, 1 and 2 in its border column, at rows 100, 110 and 102
   task automatic border_growth(int west, int side);
     int source;
@@ -1882,6 +1915,13 @@ module hcl_tb;
     // generations of one label
     for (int variant = 0; variant < 4; variant++)
       generation_case(variant);
+
+    // a second generation of the target's label, inside partition 0 and across its border
+    for (int west = 1; west <= 3; west += 2)
+      for (int later = 0; later < 2; later++)
+        second_generation(west, later);
+    for (int west = 1; west <= 3; west += 2)
+      wrapped_crossing(west);
 
     // same-edge pairs across every border
     apply_config(2, 64);
