@@ -1746,9 +1746,42 @@ module hcl_tb;
         send(0, make_hit(15, pixel_addr(11, 1), 0, 102));
         intent(last_merges[0] == 1, "merge after a new generation in the target");
         send(0, make_hit(15, pixel_addr(11, 1), 0, 102));
-        intent(last_merges[0] == 0, "repeated merge suppressed");
+        intent(last_merges[0] == 1, "repeated merge with an after mask sent");
       end
     endcase
+    settle();
+  endtask
+
+  // The target region's label 0 starts a second generation at ts 104 before the source's first merge at ts 102 is
+  // sent. The source's next hit, at ts 103 or 105, reaches that generation and its merge must be sent.
+  task automatic second_generation(int west, bit later);
+    send(west + 1, make_hit(0, pixel_addr(70, 0), 0, 100));
+    send(west + 1, make_hit(0, pixel_addr(73, 0), 0, 104));
+    intent(last_label[west + 1] == 0, "second generation of label 0 in the target");
+    send(west, make_hit(15, pixel_addr(70, 1), 0, 102));
+    intent(last_label[west] == 0 && last_merges[west] == 1, "merge naming the first generation");
+    send(west, make_hit(15, pixel_addr(71, 1), 3, later ? 105 : 103));
+    intent(last_label[west] == 0 && last_merges[west] == 1,
+           later ? "merge naming the second generation alone" : "merge naming both generations");
+    if (later) begin
+      send(west, make_hit(15, pixel_addr(72, 1), 0, 105));
+      intent(last_label[west] == 0 && last_merges[west] == 0, "merge repeated in one crossing suppressed");
+    end
+    settle();
+  endtask
+
+  // the source's timestamp comes round to the crossing of a merge that it sent, and the same merge is sent again
+  task automatic wrapped_crossing(int west);
+    send(west + 1, make_hit(0, pixel_addr(50, 0), 0, 10));
+    send(west, make_hit(15, pixel_addr(50, 1), 0, 10));
+    intent(last_merges[west] == 1, "merge at ts 10");
+    for (int ts = 200; ts <= 400; ts += 200) begin
+      send(west, make_hit(8, pixel_addr(200, 0), 0, ts));
+      send(west + 1, make_hit(8, pixel_addr(200, 0), 0, ts));
+    end
+    send(west + 1, make_hit(0, pixel_addr(50, 0), 0, 10));
+    send(west, make_hit(15, pixel_addr(50, 1), 0, 10));
+    intent(last_merges[west] == 1, "merge at ts 10 again, 512 crossings later");
     settle();
   endtask
 
@@ -1772,8 +1805,10 @@ module hcl_tb;
     source_label = last_label[source];
     send(source, make_hit(source_dc, pixel_addr(101, side ^ 1), 0, 90));
     intent(last_label[source] == source_label && last_merges[source] == 1, "border merge naming labels 0 and 2");
+    send(source, make_hit(source_dc, pixel_addr(100, side ^ 1), 0, 90));
+    intent(last_merges[source] == 0, "border merge inside the last ones suppressed");
     send(source, make_hit(source_dc, pixel_addr(101, side ^ 1), 0, 91));
-    intent(last_merges[source] == 0, "border merge inside the last one suppressed");
+    intent(last_merges[source] == 1, "border merge in the next crossing");
     settle();
   endtask
 
@@ -1882,9 +1917,9 @@ module hcl_tb;
     intent(last_merges[10] == 0, "own merge repeated");
     send(10, make_hit(8, pixel_addr(50, 0), 0, 200));
     send(10, make_hit(2, pixel_addr(11, 1), 0, 200));
-    intent(last_merges[10] == 1, "own merge after an allocation");
-    send(10, make_hit(2, pixel_addr(11, 1), 0, 200));
-    intent(last_merges[10] == 0, "own merge repeated again");
+    intent(last_merges[10] == 0, "own merge repeated after an allocation");
+    send(10, make_hit(2, pixel_addr(11, 1), 0, 201));
+    intent(last_merges[10] == 1, "own merge in the next crossing");
     send(3, make_hit(15, pixel_addr(60, 1), 0, 70));
     send(4, make_hit(0, pixel_addr(60, 0), 0, 70));
     intent(last_merges[4] == 1, "border merge");
@@ -1892,9 +1927,9 @@ module hcl_tb;
     intent(last_merges[4] == 0, "border merge repeated");
     send(3, make_hit(5, pixel_addr(150, 0), 0, 70));
     send(4, make_hit(0, pixel_addr(59, 0), 0, 70));
-    intent(last_merges[4] == 1, "border merge after an allocation in the target");
-    send(4, make_hit(0, pixel_addr(61, 0), 0, 70));
-    intent(last_merges[4] == 0, "border merge repeated again");
+    intent(last_merges[4] == 0, "border merge repeated after an allocation in the target");
+    send(4, make_hit(0, pixel_addr(61, 0), 0, 71));
+    intent(last_merges[4] == 1, "border merge in the next crossing");
     settle();
 
     // a repeated border merge that names one more target label is sent, at every partition border and both ways
@@ -1965,6 +2000,13 @@ module hcl_tb;
     // generations of one label
     for (int variant = 0; variant < 4; variant++)
       generation_case(variant);
+
+    // a second generation of the target's label, inside partition 0 and across its border
+    for (int west = 1; west <= 3; west += 2)
+      for (int later = 0; later < 2; later++)
+        second_generation(west, later);
+    for (int west = 1; west <= 3; west += 2)
+      wrapped_crossing(west);
 
     // same-edge pairs across every border
     apply_config(2, 64);
