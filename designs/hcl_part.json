@@ -73,7 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=clustered +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure,packing +seed=2",
       "+test=resets +seed=3",
       "+test=config +seed=4",
       "+test=bist +seed=5",

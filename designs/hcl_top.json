@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=clustered +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure,packing +seed=2",
       "+test=resets +seed=3",
       "+test=config +seed=4",
       "+test=bist +seed=5 +sram_fault=u_part3.g_region[3] +sram_fault_bit=13 +sram_fault_from_ns=230000",

@@ -203,6 +203,8 @@ module hcl_tb;
   localparam int GEN_NONE = 0;
   localparam int GEN_WORKLOAD = 1;
   localparam int GEN_CLUSTERED = 2;
+  localparam int GEN_SPREAD = 3;
+  localparam int GEN_PAIRS = 4;
   int generator = GEN_NONE;
   int crossing = 0;
   int crossing_period = 4;
@@ -275,6 +277,10 @@ module hcl_tb;
   endfunction
 
   function automatic void generate_traffic();
+    if (generator == GEN_SPREAD || generator == GEN_PAIRS) begin
+      packing_traffic();
+      return;
+    end
     if (crossing_phase + 1 >= crossing_period) begin
       crossing_phase = 0;
       if (!(ser_hold_low || (generator == GEN_CLUSTERED && ser_duty < 100 && !ser_ready)))
@@ -1021,8 +1027,21 @@ module hcl_tb;
       fail($sformatf("scenario not reached: %s", what));
   endfunction
 
+  // a list such as backpressure,packing runs its tests in turn, each later one on the design as the one before left it
   task automatic run_test();
-    case (test_name)
+    string name;
+    int start;
+    start = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        name = test_name.substr(start, index - 1);
+        start = index + 1;
+        run_one(name);
+      end
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload": test_workload();
       "clustered": test_clustered();
       "backpressure": test_backpressure();
@@ -1032,7 +1051,8 @@ module hcl_tb;
       "bist_fault": test_bist_fault();
       "directed": test_directed();
       "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      "packing": test_packing();
+      default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
@@ -1177,6 +1197,127 @@ module hcl_tb;
     drain(20000);
     settle();
     intent(merge_records_total > 1000, "merge records under back-pressure");
+    check_counters();
+  endtask
+
+  // word packing across partitions
+  longint packing_edges = 0;
+  int spread_count[REGIONS];
+  bit [15:0] spread_ports = '0;
+  int pair_west = 0;
+  int pair_count = 0;
+
+  // Each spread port offers a hit in every cycle, on a pixel that touches none of the 1023 hits of its region before
+  // it, and the crossing moves on three times in ten cycles. The two regions of a pair get a touching pair, in one
+  // row and crossing, whenever both ports are free.
+  function automatic void packing_traffic();
+    packing_edges++;
+    if (generator == GEN_SPREAD) begin
+      for (int region = 0; region < REGIONS; region++)
+        if (spread_ports[region] && pending[region].size() == 0) begin
+          offer_t entry;
+          int index;
+          index = spread_count[region]++;
+          entry.hit = make_hit(2 * (index % 8), pixel_addr(2 * ((index / 8) % 128), 0), 0,
+                               int'((packing_edges * 3 / 10) % 512));
+          entry.delay = 0;
+          pending[region].push_back(entry);
+        end
+    end else if (pending[pair_west].size() == 0 && pending[pair_west + 1].size() == 0) begin
+      offer_t entry;
+      int row;
+      row = 1 + (7 * pair_count) % 250;
+      entry.delay = 0;
+      entry.hit = make_hit(15, pixel_addr(row, 1), 0, pair_count % 512);
+      pending[pair_west].push_back(entry);
+      entry.hit = make_hit(0, pixel_addr(row, 0), 0, pair_count % 512);
+      pending[pair_west + 1].push_back(entry);
+      pair_count++;
+    end
+  endfunction
+
+  function automatic void clear_window();
+    window_cycles = 0;
+    window_hits = 0;
+    window_slots = 0;
+  endfunction
+
+  task automatic packing_spread(bit [15:0] ports, string name);
+    real rate;
+    spread_ports = ports;
+    generator = GEN_SPREAD;
+    cycles(100);
+    clear_window();
+    measure(500);
+    stop_traffic();
+    drain(20000);
+    rate = real'(window_hits) / real'(window_cycles);
+    $display("ports %s: %.4f hits per cycle", name, rate);
+    if (rate < 1.99)
+      fail($sformatf("ports %s bursting gave %.4f hits per cycle, expected 2", name, rate));
+  endtask
+
+  // 200 aged hits in each of two regions wait behind a stalled serializer
+  task automatic packing_backlog(int first, int second);
+    real rate;
+    ser_hold_low = 1;
+    for (int index = 0; index < 200; index++) begin
+      offer(first, make_hit(2 * (index % 8), pixel_addr(2 * (index / 8), 0), 0, 100));
+      offer(second, make_hit(2 * (index % 8), pixel_addr(2 * (index / 8), 0), 0, 100));
+    end
+    offer(first, make_hit(1, pixel_addr(200, 0), 0, 104));
+    offer(second, make_hit(1, pixel_addr(200, 0), 0, 104));
+    step(1000);
+    cycles(600);
+    ser_hold_low = 0;
+    cycles(1);
+    clear_window();
+    measure(180);
+    drain(20000);
+    rate = real'(window_hits) / real'(window_cycles);
+    $display("backlog of regions %0d and %0d: %.4f hits per cycle", first, second, rate);
+    if (rate < 1.99)
+      fail($sformatf("backlog of regions %0d and %0d left at %.4f hits per cycle, expected 2", first, second, rate));
+  endtask
+
+  // every pair makes one merge record, so it needs two words
+  task automatic packing_pairs(int west);
+    int accepted_before;
+    real port_rate;
+    real pair_rate;
+    pair_west = west;
+    generator = GEN_PAIRS;
+    cycles(300);
+    clear_window();
+    accepted_before = accepted_region[west];
+    measure(1000);
+    port_rate = real'(accepted_region[west] - accepted_before) / real'(window_cycles);
+    pair_rate = real'(window_hits) / 2.0 / real'(window_cycles);
+    stop_traffic();
+    drain(20000);
+    $display("pairs of regions %0d and %0d: port rate %.4f, %.4f pairs out per cycle, %0d merge words", west,
+             west + 1, port_rate, pair_rate, (window_slots - window_hits) / 2);
+    if (port_rate < 0.45 || pair_rate < 0.45)
+      fail($sformatf("pairs of regions %0d and %0d ran at %.4f of the port rate and %.4f out, expected 0.5", west,
+                     west + 1, port_rate, pair_rate));
+  endtask
+
+  task automatic test_packing();
+    if (powered)
+      core_reset(10);
+    else
+      power_up();
+    ser_duty = 100;
+    ser_hold_low = 0;
+    apply_config(4, 512);
+    packing_spread(16'h0022, "1 and 5");
+    packing_spread(16'h0441, "0, 6 and 10");
+    packing_spread(16'h2200, "9 and 13");
+    packing_spread(16'h000c, "2 and 3");
+    packing_backlog(5, 9);
+    apply_config(1, 512);
+    packing_pairs(3);
+    packing_pairs(2);
     check_counters();
   endtask
 
