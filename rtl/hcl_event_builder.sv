@@ -23,19 +23,7 @@ module hcl_event_builder (
   import hcl_pkg::*;
 
   localparam logic [31:0] FILL_RECORD = {8'h00, CODE_ADDR, CODE_FILL, 13'h0000};
-
-  function automatic logic [1:0] pick_partition(input logic [3:0] request, input logic [1:0] last);
-    logic [1:0] choice;
-    logic [1:0] index;
-    choice = last;
-    for (int offset = 4; offset >= 1; offset--) begin
-      index = last + 2'(offset);
-      if (request[index]) begin
-        choice = index;
-      end
-    end
-    return choice;
-  endfunction
+  localparam int ENTRIES = 4;
 
   function automatic logic [2:0] pick_queue(input logic [5:0] request, input logic [2:0] last);
     logic [2:0] choice;
@@ -52,105 +40,165 @@ module hcl_event_builder (
     return choice;
   endfunction
 
-  // granted partition lanes
+  function automatic logic two_or_more(input logic [3:0] bits);
+    return (bits[0] && (bits[1] || bits[2] || bits[3])) || (bits[1] && (bits[2] || bits[3])) || (bits[2] && bits[3]);
+  endfunction
+
+  // the partition of grant farthest on from last
+  function automatic logic [1:0] farthest(input logic [3:0] grant, input logic [1:0] last);
+    logic [1:0] choice;
+    logic [1:0] index;
+    choice = last;
+    for (int offset = 1; offset <= 4; offset++) begin
+      index = last + 2'(offset);
+      if (grant[index]) begin
+        choice = index;
+      end
+    end
+    return choice;
+  endfunction
+
+  // granted lanes, lower partition first
   logic [3:0]  granted;
   logic [3:0]  offered;
-  logic        taking;
-  logic [1:0]  taken;
-  logic [63:0] partition_word;
+  logic [3:0]  first_hot;
+  logic [3:0]  second_hot;
+  logic        first_granted;
+  logic        second_granted;
+  logic [1:0]  in_flight;
+  logic        first_in;
+  logic        second_in;
+  logic [63:0] first_data;
+  logic [63:0] second_data;
+  logic        first_merge;
+  logic        second_merge;
+  logic        first_pair;
+  logic        second_pair;
+
+  assign granted = ~rec_hold;
+  assign first_hot = granted & (~granted + 4'd1);
+  assign second_hot = granted & ~first_hot;
+  assign first_granted = (granted != 4'b0000);
+  assign second_granted = (second_hot != 4'b0000);
+  assign in_flight = 2'(first_granted) + 2'(second_granted);
 
   always_comb begin
-    taken = '0;
+    first_data = '0;
+    second_data = '0;
+    first_merge = 1'b0;
+    second_merge = 1'b0;
+    first_pair = 1'b0;
+    second_pair = 1'b0;
     for (int part = 0; part < 4; part++) begin
       offered[part] = rec_valid[part][0];
-      if (granted[part]) begin
-        taken = 2'(part);
+      if (first_hot[part]) begin
+        first_data = first_data | rec_data[part];
+        first_merge = first_merge | rec_merge[part];
+        first_pair = first_pair | rec_valid[part][1];
+      end
+      if (second_hot[part]) begin
+        second_data = second_data | rec_data[part];
+        second_merge = second_merge | rec_merge[part];
+        second_pair = second_pair | rec_valid[part][1];
       end
     end
   end
 
-  assign granted = ~rec_hold;
-  assign taking = |(granted & offered);
+  assign first_in = (first_hot & offered) != 4'b0000;
+  assign second_in = (second_hot & offered) != 4'b0000;
 
+  // record buffer
+  // Each grant holds an entry, written at the tail whether its transfer comes or not. A second transfer behind a
+  // first that did not come leaves a gap, which the buffer drops or fills from the head.
+  logic [ENTRIES-1:0][63:0] entry_data;
+  logic [ENTRIES-1:0]       entry_full;
+  logic [ENTRIES-1:0]       entry_pair;
+  logic [ENTRIES-1:0]       entry_merge;
+  logic [1:0]               head;
+  logic [1:0]               next;
+  logic [1:0]               tail;
+  logic [1:0]               after;
+  logic [2:0]               count;
+  logic                     half;
+
+  assign next = head + 2'd1;
+  assign after = tail + 2'd1;
+
+  // word to the FIFO: border merges, then whole entries, then hit records paired across entries
+  // A head left with one hit record takes the first record of the next entry. A merge there leaves first and
+  // the hit record moves into its entry, as it does into a gap. With no next entry the hit waits while a
+  // transfer may still bring one.
+  logic        head_gap;
+  logic        head_whole;
+  logic        next_there;
+  logic        paired_ready;
+  logic        swap_ready;
+  logic        lone_ready;
+  logic        word_ready;
+  logic        shift;
+  logic [1:0]  pops_ready;
+  logic        fifo_room;
+  logic        popping;
+  logic        buffer_turn;
+  logic        sending;
+  logic        swap;
+  logic        paired;
+  logic [1:0]  pops;
+  logic [31:0] rest;
+
+  assign head_gap = (count != 3'd0) && !entry_full[head];
+  assign head_whole = entry_merge[head] || (entry_pair[head] && !half);
+  assign next_there = (count >= 3'd2);
+  assign paired_ready = !head_whole && next_there && entry_full[next] && !entry_merge[next];
+  assign swap_ready = !head_whole && next_there && entry_full[next] && entry_merge[next];
+  assign lone_ready = !head_whole && (count == 3'd1) && (in_flight == 2'd0);
+  assign word_ready = (count != 3'd0) && entry_full[head] && (head_whole || paired_ready || swap_ready || lone_ready);
+  assign shift = entry_full[head] && !head_whole && next_there && !entry_full[next];
+  assign pops_ready = (paired_ready && !entry_pair[next]) ? 2'd2 : 2'(word_ready);
+
+  assign fifo_room = !fifo_count[8] && !((fifo_count[7:0] == 8'hff) && write_valid);
+  assign popping = fifo_room && (queue_ready != 6'b000000);
+  assign buffer_turn = fifo_room && (queue_ready == 6'b000000);
+  assign sending = buffer_turn && word_ready;
+  assign swap = sending && swap_ready;
+  assign paired = sending && paired_ready;
+  assign rest = half ? entry_data[head][63:32] : entry_data[head][31:0];
+
+  // gaps and shifts need no FIFO slot
   always_comb begin
-    partition_word = rec_data[taken];
-    if (!rec_merge[taken] && !rec_valid[taken][1]) begin
-      partition_word[63:32] = FILL_RECORD;
+    if (head_gap || shift) begin
+      pops = 2'd1;
+    end else if (buffer_turn) begin
+      pops = pops_ready;
+    end else begin
+      pops = 2'd0;
     end
   end
 
-  // border queues take any slot that no partition holds
-  logic [8:0] fifo_planned;
-  logic       border_allowed;
+  logic [63:0] buffer_word;
+
+  always_comb begin
+    buffer_word = entry_data[head];
+    if (swap_ready) begin
+      buffer_word = entry_data[next];
+    end else if (!head_whole) begin
+      buffer_word[31:0] = rest;
+      buffer_word[63:32] = paired_ready ? entry_data[next][31:0] : FILL_RECORD;
+    end
+  end
+
+  // border queues
   logic [2:0] queue_last;
   logic [2:0] queue_choice;
-  logic       popping;
+  logic       unused_queue_hints;
 
-  assign fifo_planned = fifo_count + 9'(write_valid);
-  assign border_allowed = (granted == 4'b0000) && (fifo_planned <= 9'd255);
   assign queue_choice = pick_queue(queue_ready, queue_last);
-  assign popping = border_allowed && (queue_ready != '0);
+  assign unused_queue_hints = ^{queue_several, queue_push};
 
   always_comb begin
     queue_pop = '0;
     if (popping) begin
       queue_pop[queue_choice] = 1'b1;
-    end
-  end
-
-  // grant for the next cycle
-  logic [1:0] partition_last;
-  logic [3:0] merge_request;
-  logic [3:0] hit_request;
-  logic [3:0] request;
-  logic       border_coming;
-  logic       grant;
-  logic [1:0] grant_choice;
-
-  assign merge_request = rec_merge & offered & ~granted;
-  assign hit_request = offered & ~granted;
-  assign border_coming = |(queue_several | (queue_ready & ~queue_pop) | queue_push);
-
-  // The partition now granted shows a word that is being taken, so it comes
-  // last and only gets the next cycle when no other partition offers.
-  always_comb begin
-    if (merge_request != '0) begin
-      request = merge_request;
-    end else if (hit_request != '0) begin
-      request = hit_request;
-    end else begin
-      request = granted & offered;
-    end
-  end
-
-  // A grant needs FIFO room for the word in write_data, the word taken in
-  // this cycle and the granted word itself.
-  assign grant_choice = pick_partition(request, partition_last);
-  assign grant = (request != '0) && !border_coming && (fifo_planned <= 9'd254);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rec_hold <= 4'b1111;
-      partition_last <= '0;
-      queue_last <= '0;
-    end else begin
-      rec_hold <= 4'b1111;
-      if (grant) begin
-        rec_hold[grant_choice] <= 1'b0;
-        partition_last <= grant_choice;
-      end
-      if (popping) begin
-        queue_last <= queue_choice;
-      end
-    end
-  end
-
-  // word to the FIFO
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= taking || popping;
     end
   end
 
@@ -165,11 +213,164 @@ module hcl_event_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_data <= taking ? partition_word : queue_selected;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= popping || sending;
+    end
   end
 
-  assign idle = !write_valid;
+  always_ff @(posedge clk) begin
+    write_data <= popping ? queue_selected : buffer_word;
+  end
+
+  // buffer writes: granted lanes at the tail, and the hit record left at the head into the next entry
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic        at_tail;
+    logic        at_after;
+    logic        rest_write;
+    logic [63:0] stored;
+    logic        full;
+    logic        pair;
+    logic        merge;
+
+    assign at_tail = first_granted && (tail == 2'(index));
+    assign at_after = second_granted && (after == 2'(index));
+    assign rest_write = (swap || shift) && (next == 2'(index));
+
+    always_ff @(posedge clk) begin
+      if (at_tail) begin
+        stored <= first_data;
+      end else if (at_after) begin
+        stored <= second_data;
+      end else if (rest_write) begin
+        stored[31:0] <= rest;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        full <= 1'b0;
+        pair <= 1'b0;
+        merge <= 1'b0;
+      end else if (at_tail) begin
+        full <= first_in;
+        pair <= first_pair;
+        merge <= first_merge;
+      end else if (at_after) begin
+        full <= second_in;
+        pair <= second_pair;
+        merge <= second_merge;
+      end else if (rest_write) begin
+        full <= 1'b1;
+        pair <= 1'b0;
+        merge <= 1'b0;
+      end
+    end
+
+    assign entry_data[index] = stored;
+    assign entry_full[index] = full;
+    assign entry_pair[index] = pair;
+    assign entry_merge[index] = merge;
+  end
+
+  // pointers and count
+  // A second transfer keeps the entry of a first that did not come. The count is chosen among its neighbours, so
+  // that the late lanes and pops only select.
+  logic [1:0] arrived;
+  logic [2:0] count_next;
+
+  assign arrived = second_in ? 2'd2 : 2'(first_in);
+
+  always_comb begin
+    case ({arrived, pops})
+      {2'd0, 2'd2}:               count_next = count - 3'd2;
+      {2'd0, 2'd1}, {2'd1, 2'd2}: count_next = count - 3'd1;
+      {2'd1, 2'd0}, {2'd2, 2'd1}: count_next = count + 3'd1;
+      {2'd2, 2'd0}:               count_next = count + 3'd2;
+      default:                    count_next = count;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      half <= 1'b0;
+    end else begin
+      head <= head + pops;
+      tail <= tail + arrived;
+      count <= count_next;
+      if (sending || shift) begin
+        half <= paired && entry_pair[next];
+      end
+    end
+  end
+
+  // grants for the next cycle
+  // A partition whose lanes are taken now shows its next word only then, so it is granted unseen, after those
+  // that wait, and each group goes in turn after partition_last. That order comes from registers alone, so a
+  // partition's grant needs only the offers of the partitions ahead of it. Every grant holds an entry, and the
+  // grants are picked for each number of entries that this cycle frees.
+  logic [1:0]      partition_last;
+  logic [3:0][2:0] rank;
+  logic [3:0][3:0] ahead;
+  logic [3:0]      pick_one;
+  logic [3:0]      pick_two;
+  logic [2:0]      held;
+  logic [3:0]      grant_kept;
+  logic [3:0]      grant_freed;
+  logic [3:0]      grant;
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      rank[part] = {granted[part], 2'(part) - partition_last - 2'd1};
+    end
+    for (int part = 0; part < 4; part++) begin
+      for (int other = 0; other < 4; other++) begin
+        ahead[part][other] = (other != part) && (rank[other] < rank[part]);
+      end
+      pick_one[part] = offered[part] && ((offered & ahead[part]) == 4'b0000);
+      pick_two[part] = offered[part] && !two_or_more(offered & ahead[part]);
+    end
+  end
+
+  assign held = count + 3'(in_flight);
+
+  always_comb begin
+    if (held <= 3'd2) begin
+      grant_kept = pick_two;
+    end else if (held == 3'd3) begin
+      grant_kept = pick_one;
+    end else begin
+      grant_kept = '0;
+    end
+    grant_freed = (held <= 3'd3) ? pick_two : pick_one;
+    case (pops)
+      2'd0: grant = grant_kept;
+      2'd1: grant = grant_freed;
+      default: grant = pick_two;
+    endcase
+  end
+
+  // the turn moves on past the partitions granted in this cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_hold <= 4'b1111;
+      partition_last <= '0;
+      queue_last <= '0;
+    end else begin
+      rec_hold <= ~grant;
+      partition_last <= farthest(granted, partition_last);
+      if (popping) begin
+        queue_last <= queue_choice;
+      end
+    end
+  end
+
+  assign idle = !write_valid && (count == 3'd0);
 
 `ifndef SYNTHESIS
   // the synchronized reset is unknown until its synchronizer has been
@@ -182,10 +383,46 @@ module hcl_event_builder (
     end
   end
 
+  // a number for every hit record taken, twice the transfer's and one more for lane 1, against which hit records
+  // must leave in order, each once
+  longint first_key [ENTRIES];
+  longint transfers = 0;
+  longint last_key = 0;
+
+  always @(posedge clk) begin
+    longint key;
+    if (rst_n && reset_seen) begin
+      if (sending && !swap_ready && !entry_merge[head]) begin
+        key = first_key[head] + longint'(half);
+        assert (key > last_key)
+          else $error("hit record %0d leaves after record %0d", key, last_key);
+        last_key = key;
+        if (head_whole || paired) begin
+          key = head_whole ? first_key[head] + 1 : first_key[next];
+          assert (key > last_key)
+            else $error("hit record %0d leaves after record %0d", key, last_key);
+          last_key = key;
+        end
+      end
+      if (swap || shift) begin
+        first_key[next] = first_key[head] + longint'(half);
+      end
+      if (first_in) begin
+        transfers++;
+        first_key[tail] = 2 * transfers;
+      end
+      if (second_in) begin
+        transfers++;
+        first_key[after] = 2 * transfers;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n && reset_seen) begin
-      assert (!(taking && popping));
-      assert ($onehot0(granted));
+      assert ($countones(granted) <= 2);
+      assert (32'(count) + 32'(in_flight) <= ENTRIES)
+        else $error("record buffer holds %0d entries with %0d transfers granted", count, in_flight);
     end
   end
 `endif
