@@ -154,8 +154,10 @@ fill                   [23:15] 511, [14:13] 3, all other bits 0
 =====================  ============================================================
 
 A merge record fills a whole word, first slot then second. Every other word
-holds two hit records, or one hit record in the first slot and a fill record
-in the second. Run code 2 is reserved.
+holds two hit records, of one region or of any two, or one hit record in the
+first slot and a fill record in the second. A hit record leaves with a fill
+only when the event builder holds no second hit record and has granted no
+partition that could bring one. Run code 2 is reserved.
 
 Order at the output:
 
@@ -220,8 +222,9 @@ A matrix transfer happens at a rising edge of ``clk`` where ``mx_valid[r]``
 and ``mx_ready[r]`` are both high. An output transfer happens at a rising
 edge where ``ser_valid`` and ``ser_ready`` are both high. ``ser_data`` holds
 its word while ``ser_valid`` is high and ``ser_ready`` is low. When the
-serializer is always ready and the rings hold aged hits of every partition,
-the output carries one word in every cycle.
+serializer is always ready and the rings of two or more regions keep hits that
+may leave, the output settles to one word in every cycle, with two hit records
+in each word that holds hits.
 
 Scan chains 0 to 63 are the partitions' (chain ``16p + k`` is chain ``k`` of
 partition ``p``), chains 64 to 78 are the top's ``clk`` chains and chain 79 is

@@ -40,10 +40,15 @@ Stage  Unit                       Level       Work
 =====  =========================  ==========  ==================================================
 
 Each partition sends its records on two 32-bit lanes to the event builder in
-the top, which packs them two per word into the output FIFO (two 256x32 SRAMs
-side by side, 64 bits by 256) and sends the words to the serializer on the
-south edge. Merge records go first at every arbiter, so a merge record always
-leaves before the hit that caused it, which still waits in its ring.
+the top. The builder takes the lanes of up to two partitions a cycle into a
+small buffer and writes one 64-bit word a cycle into the output FIFO (two
+256x32 SRAMs side by side, 64 bits by 256), which sends the words to the
+serializer on the south edge. A merge record fills its word, and hit records
+are paired across transfers and partitions. Border merges take the FIFO first,
+each partition sends its merge records first, and the builder keeps the order
+of the transfers apart from moving a merge ahead of a hit record, so a merge
+record always leaves before the hit that caused it, which still waits in its
+ring.
 
 The window update is the one loop that must close in one cycle. Decode
 precomputes the new hit's dilated mask, and window entries store their own
@@ -68,6 +73,19 @@ measured as hits per cycle on the sustained workload, in which all sixteen
 ports burst and clusters stay inside their regions and never join two labels.
 Clustered traffic across regions is measured in records per cycle, and its
 hits per cycle are reported.
+
+A ring reads one word a cycle, so a partition's lanes carry at most one hit
+record of each region, and a partition with one busy region offers one hit a
+cycle. The event builder therefore grants up to two partitions a cycle and
+pairs their hit records, so that any two busy regions fill the output. The
+grant (``rec_hold``) is a register and a partition refills its lanes in the
+cycle they are taken, so the builder grants a partition whose lanes it is
+taking without having seen its next word, after the partitions that already
+offer one. Every grant holds an entry of the buffer until its transfer is
+seen. With two partitions of one hit record a transfer, two entries are paired
+into the word of the cycle while two more are granted, so the buffer has four
+entries of one transfer each. A granted transfer that does not come leaves at
+most a gap, which the buffer drops without an output cycle.
 
 Ports never stall the pipeline. Each ``mx_ready`` is a register computed from
 thresholds that count every hit in flight, as the Interface specification's
