@@ -37,17 +37,26 @@ add_pdn_stripe -grid sram -layer $strap_layer -width $strap_width -pitch $strap_
 add_pdn_connect -grid sram -layers [list Metal4 $strap_layer]
 add_pdn_connect -grid sram -layers [list $strap_layer $pin_strap_layer]
 
-# south taps: each rail comes down to the die edge on an upright piece of TopMetal2, VSS west of the three
-# quarter points and VDD east of them
+# south taps: each rail comes down to the die edge on an upright piece of TopMetal2 at the middle of each third
+# of the edge, since the strip's load runs along its whole length and its east end has no column beside a
+# partition to feed it from above; VSS is the outer tap of the east pair, so that the piece of the southmost VSS
+# strap east of the last VDD tap, which the VDD tap cuts off, has a tap of its own
 set die [$block getDieArea]
-set tap [expr {round($supply_tap_length * $dbu)}]
+set tap [expr {round($supply_tap_width * $dbu)}]
 set tap_gap [expr {round($supply_tap_gap * $dbu)}]
 set layer [[ord::get_db_tech] findLayer $top_strap_layer]
 set south_taps {}
-foreach share {0.25 0.5 0.75} {
+foreach share [list [expr {1.0 / 6}] 0.5 [expr {5.0 / 6}]] {
     set centre [expr {round([$die xMax] * $share)}]
-    dict lappend south_taps VSS [expr {$centre - $tap_gap / 2 - $tap}]
-    dict lappend south_taps VDD [expr {$centre + $tap_gap / 2}]
+    set west [expr {$centre - $tap_gap / 2 - $tap}]
+    set east [expr {$centre + $tap_gap / 2}]
+    if {$share > 0.5} {
+        dict lappend south_taps VDD $west
+        dict lappend south_taps VSS $east
+    } else {
+        dict lappend south_taps VSS $west
+        dict lappend south_taps VDD $east
+    }
 }
 
 proc top_straps {net_name} {

@@ -49,7 +49,7 @@ set pin_strap_pitch 40.00
 set top_strap_layer TopMetal2
 set top_strap_width 6.00
 set top_strap_pitch 60.00
-set supply_tap_length 20.0
+set supply_tap_width 40.0
 set supply_tap_gap 5.0
 
 # scan
