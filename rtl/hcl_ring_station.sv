@@ -20,7 +20,12 @@ module hcl_ring_station (
   localparam logic [4:0] POSITION_ACK = 5'd28;
 
   logic        busy;
+  logic        awake;
+  logic        discarding;
   logic [4:0]  position;
+  logic [2:0]  ring_history;
+  logic        skip_frame;
+  logic [4:0]  skip_position;
   logic [3:0]  station_shift;
   logic        is_write;
   logic        selected;
@@ -38,20 +43,49 @@ module hcl_ring_station (
   assign in_data = busy && (position >= POSITION_DATA_FIRST) && (position <= POSITION_DATA_LAST);
   assign reading = selected && !is_write;
 
+  // ring_in is kept over the last three edges, in reset or not, so that a frame that starts while the
+  // synchronizer still holds the station is passed over whole at its first edge out of reset. The oldest bit
+  // kept is that frame's start bit, because ring_in idles while the pin holds the reset.
+  always_ff @(posedge ring_clk) begin
+    ring_history <= {ring_history[1:0], ring_in};
+  end
+
+  assign skip_frame = !awake && (ring_history != '0);
+
+  always_comb begin
+    if (ring_history[2]) begin
+      skip_position = 5'd4;
+    end else if (ring_history[1]) begin
+      skip_position = 5'd3;
+    end else begin
+      skip_position = 5'd2;
+    end
+  end
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      awake <= 1'b0;
       busy <= 1'b0;
+      discarding <= 1'b0;
       position <= '0;
-    end else if (busy) begin
-      if (position == POSITION_ACK) begin
-        busy <= 1'b0;
-        position <= '0;
-      end else begin
-        position <= position + 5'd1;
+    end else begin
+      awake <= 1'b1;
+      if (busy) begin
+        if (position == POSITION_ACK) begin
+          busy <= 1'b0;
+          discarding <= 1'b0;
+          position <= '0;
+        end else begin
+          position <= position + 5'd1;
+        end
+      end else if (skip_frame) begin
+        busy <= 1'b1;
+        discarding <= 1'b1;
+        position <= skip_position;
+      end else if (ring_in) begin
+        busy <= 1'b1;
+        position <= 5'd1;
       end
-    end else if (ring_in) begin
-      busy <= 1'b1;
-      position <= 5'd1;
     end
   end
 
@@ -68,7 +102,8 @@ module hcl_ring_station (
       end
       if (busy && position == POSITION_WRITE) begin
         is_write <= ring_in;
-        selected <= (station_shift == station_id) || ((station_shift == STATION_BROADCAST) && ring_in);
+        selected <= !discarding
+                    && ((station_shift == station_id) || ((station_shift == STATION_BROADCAST) && ring_in));
       end else if (!busy) begin
         selected <= 1'b0;
       end
@@ -96,7 +131,9 @@ module hcl_ring_station (
   // outgoing bit
   always_comb begin
     out_bit = ring_in;
-    if (reg_read) begin
+    if (skip_frame || discarding) begin
+      out_bit = 1'b0;
+    end else if (reg_read) begin
       out_bit = reg_rdata[15];
     end else if (in_data && reading) begin
       out_bit = data_shift[15];
