@@ -319,6 +319,17 @@ read of an unused address returns 0 and is acknowledged. A broadcast read is
 taken by no station and returns the host's own data with ack 0. Frames must be
 separated by at least one idle bit.
 
+A frame whose start bit comes at the first or second rising edge of
+``ring_clk`` after ``ring_rst_n`` rises is taken by no station. No register
+changes, no station acknowledges the frame, none of it comes back at
+``ring_out``, and a frame that follows it after one idle bit is taken
+normally. Frames that start at the third edge or later are taken normally.
+When ``ring_rst_n`` rises within the recovery or removal time of an edge,
+each station's synchronizer can take the rise at that edge or at the next,
+and the stations then leave the reset up to one edge apart. A frame that
+starts at the second or third edge is then taken whole or by no station, and
+frames from the fourth edge on are taken normally.
+
 Registers of every station:
 
 =========  ================  ======  ================================================
@@ -416,12 +427,14 @@ held register, unchanged. The ports open once the core has captured it, a few
 
 Ring reset alone (``ring_rst_n``): the stations' frame logic, ``CONFIG``
 copies, ``TMR_MASK``, ``SEU_COUNT`` and status copies return to their reset
-values. ``ring_out`` is low while the ring reset is asserted. The held
-register and the request are not changed asynchronously: an apply in progress
-completes with the data it started with, and only then does the held register
-return to the reset value of ``CONFIG``. The core keeps the configuration that
-it has applied, so traffic goes on. A core reset after a ring reset therefore
-reloads the reset value of ``CONFIG``.
+values. ``ring_rst_n`` must be held low for at least two ``ring_clk`` cycles,
+with ``ring_in`` low throughout. ``ring_out`` is low while the ring reset is
+asserted, and frames that start as it ends are taken or dropped as the section
+Register ring states. The held register and the request are not changed
+asynchronously: an apply in progress completes with the data it started with,
+and only then does the held register return to the reset value of ``CONFIG``.
+The core keeps the configuration that it has applied, so traffic goes on. A
+core reset after a ring reset therefore reloads the reset value of ``CONFIG``.
 
 BIST
 ----
