@@ -1201,6 +1201,108 @@ module hcl_tb;
       $display("first frame after the ring reset was dropped");
   endtask
 
+  // frames on a line sampled once a ring_clk cycle, with the cycle of each start bit counted from first
+  localparam int RELEASE_CYCLES = 100;
+
+  function automatic string ring_frames_on(bit [RELEASE_CYCLES-1:0] line, int first);
+    string text;
+    string kind;
+    bit [28:0] frame;
+    int cycle;
+    text = "";
+    cycle = 0;
+    while (cycle < RELEASE_CYCLES) begin
+      if (!line[cycle]) begin
+        cycle++;
+      end else if (cycle + 28 >= RELEASE_CYCLES) begin
+        text = {text, $sformatf(" [cut off after %0d cycles]", cycle - first)};
+        break;
+      end else begin
+        for (int index = 0; index < 29; index++)
+          frame[28 - index] = line[cycle + index];
+        if (frame[23])
+          kind = "write";
+        else
+          kind = "read";
+        text = {text, $sformatf(" [after %0d cycles: station %0d %s address %02h data %04h ack %0d]", cycle - first,
+                                frame[27:24], kind, frame[22:17], frame[16:1], frame[0])};
+        cycle += 29;
+      end
+    end
+    return text == "" ? " nothing" : text;
+  endfunction
+
+  // A ring reset alone, then a write whose start bit meets the given ring_clk edge after the release, and a read
+  // of CONFIG of station 1 the given number of idle bits behind it. Cycle 0 is the one in which the release falls,
+  // and a start bit sent in cycle c comes back in cycle c + 6. With late set, the synchronizer of the top (1) or
+  // of partition 0 (2) takes the release one edge late.
+  task automatic ring_start_after_reset(int edge_number, int gap, int station, int address, bit [15:0] data,
+                                        bit taken, int late);
+    bit [28:0] write_frame;
+    bit [28:0] read_frame;
+    bit [28:0] write_reply;
+    bit [28:0] read_reply;
+    bit [RELEASE_CYCLES-1:0] sent;
+    bit [RELEASE_CYCLES-1:0] expected;
+    bit [RELEASE_CYCLES-1:0] seen;
+    int first;
+    string name;
+    name = $sformatf("write to station %0d address %02h at edge %0d", station, address, edge_number);
+    if (late == 1)
+      name = {name, " with the top late"};
+    if (late == 2)
+      name = {name, " with partition 0 late"};
+    write_frame = {1'b1, 4'(station), 1'b1, 6'(address), data, 1'b0};
+    read_frame = {1'b1, 4'd1, 1'b0, 6'(REG_CONFIG), 16'h0000, 1'b0};
+    write_reply = {write_frame[28:1], 1'b1};
+    read_reply = {read_frame[28:17], 16'h2003, 1'b1};
+    first = edge_number - 1;
+    sent = '0;
+    expected = '0;
+    seen = '0;
+    for (int index = 0; index < 29; index++) begin
+      sent[first + index] = write_frame[28 - index];
+      sent[first + 29 + gap + index] = read_frame[28 - index];
+      if (taken)
+        expected[first + 6 + index] = write_reply[28 - index];
+      expected[first + 35 + gap + index] = read_reply[28 - index];
+    end
+
+    ring_busy = 1;
+    ring_reset(6);
+`ifdef HCL_PROBES
+    if (late == 1)
+      force dut.u_ring_reset.stage1 = 1'b0;
+    if (late == 2)
+      force dut.u_part0.u_ring_reset.stage1 = 1'b0;
+`endif
+    fork
+      for (int cycle = 0; cycle < RELEASE_CYCLES; cycle++) begin
+        ring_in = sent[cycle];
+        @(negedge ring_clk);
+`ifdef HCL_PROBES
+        if (cycle == 0) begin
+          release dut.u_ring_reset.stage1;
+          release dut.u_part0.u_ring_reset.stage1;
+        end
+`endif
+      end
+      for (int cycle = 1; cycle < RELEASE_CYCLES; cycle++) begin
+        @(negedge ring_clk);
+        seen[cycle] = ring_out;
+      end
+    join
+    ring_in = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    ring_busy = 0;
+
+    if (seen != expected)
+      fail($sformatf("%s after the ring reset: ring_out carried%s, expected%s", name, ring_frames_on(seen, first),
+                     ring_frames_on(expected, first)));
+    for (int index = 0; index <= 4; index++)
+      ring_expect(index, REG_CONFIG, 16'h2003, $sformatf("CONFIG after a %s", name));
+  endtask
+
   // the ring reset is asserted while ring_out carries the data bits of a broadcast read, and a core reset follows
   // before the next ring_clk edge, so no apply can be in progress and the reload must bring the reset CONFIG
   task automatic ring_reset_in_frame(int length);
@@ -1278,6 +1380,21 @@ module hcl_tb;
     for (int region = 0; region < REGIONS; region += 5)
       ring_expect(1 + region / 4, REG_MALFORMED + region % 4, 16'h0000, "MALFORMED after ring reset");
     ring_expect(STATION_EAST, REG_WORDS_OUT, 16'h0000, "WORDS_OUT after ring reset");
+
+    // frames that start as the ring reset ends, dropped whole at the first two edges and taken from the third;
+    // the low data bits of the writes to CONFIG are set, so that a drop that ends early starts a stray frame
+    ring_start_after_reset(1, 32, 1, 'h3c, 16'h1abc, 0, 0);
+    ring_start_after_reset(1, 1, 1, 'h3c, 16'h1abc, 0, 0);
+    ring_start_after_reset(2, 1, 1, 'h3c, 16'h1abc, 0, 0);
+    ring_start_after_reset(2, 1, STATION_WEST, REG_CONFIG, 16'h1abf, 0, 0);
+    ring_start_after_reset(1, 1, BROADCAST, REG_CONFIG, 16'h1abf, 0, 0);
+    ring_start_after_reset(3, 1, 1, 'h3c, 16'h1abc, 1, 0);
+`ifdef HCL_PROBES
+    // synchronizers that take the release one edge late
+    ring_start_after_reset(1, 1, BROADCAST, REG_CONFIG, 16'h1abf, 0, 1);
+    ring_start_after_reset(3, 1, 1, 'h3c, 16'h1abc, 0, 1);
+    ring_start_after_reset(3, 1, 1, 'h3c, 16'h1abc, 1, 2);
+`endif
 
     // ring reset while the apply of W = 1 is still in progress
     ring_write(BROADCAST, REG_CONFIG, config_value(1, 150));
