@@ -50,13 +50,11 @@ output_ns = [0.0, 1.875]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# the five taps per rail on TopMetal2 that flow/grid_hcl_top.tcl draws: three south, one west, one east
+# the five taps per rail on TopMetal2 that flow/grid_hcl_top.tcl draws, three south, one west and one east,
+# each fed 1 um inside the die edge
 [power]
-sources.VDD = [["TopMetal2", 1411.92, 48.78], ["TopMetal2", 2823.84, 48.78], ["TopMetal2", 4235.76, 48.78], ["TopMetal2", 28.34, 828.78], ["TopMetal2", 5625.08, 828.78]]
-sources.VSS = [["TopMetal2", 1411.92, 18.78], ["TopMetal2", 2823.84, 18.78], ["TopMetal2", 4235.76, 18.78], ["TopMetal2", 18.22, 798.78], ["TopMetal2", 5615.08, 798.78]]
-
-[decks]
-extra_rules = false
+sources.VDD = [["TopMetal2", 963.78, 1.00], ["TopMetal2", 2846.34, 1.00], ["TopMetal2", 4683.90, 1.00], ["TopMetal2", 1.00, 828.78], ["TopMetal2", 5646.68, 828.78]]
+sources.VSS = [["TopMetal2", 918.78, 1.00], ["TopMetal2", 2801.34, 1.00], ["TopMetal2", 4728.90, 1.00], ["TopMetal2", 1.00, 798.78], ["TopMetal2", 5646.68, 798.78]]
 
 [[crossing]]
 scheme = "synchroniser"
