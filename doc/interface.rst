@@ -73,11 +73,12 @@ Label 15 marks an unclustered hit.
 A new hit matches an own-window entry when the entry is valid, its age ``d``
 is less than ``W`` and the two hits touch. The new hit takes the label of the
 oldest (first accepted) valid matching entry. If no entry matches, it takes
-the lowest label from 0 to 14 that is free. A label is free when no hit has used it since the
-last reset, BIST end or jump, or when its last hit is ``W`` or more crossings
-older than the new hit. The age is taken as for window entries, and a label
-whose age is 256 or more when a well-formed hit is processed stays free until
-it is allocated again. The idle clear frees no label. If no label is free, the
+the lowest label from 0 to 14 that is free. A label is free when no hit has
+used it since the last reset, BIST end or jump, or when its last hit is ``W``
+or more crossings older than the new hit. The age is taken as for window
+entries, and a label whose age is 256 or more when a well-formed hit is
+processed stays free until it is allocated again. The idle clear frees no
+label. If no label is free, the
 hit gets label 15 and the region's ``UNCLUSTERED`` counter counts it. Taking a
 free label is an *allocation*, which starts a new generation of that label.
 
