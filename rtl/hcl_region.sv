@@ -151,6 +151,11 @@ module hcl_region
   logic [11:0] idle_next;
   logic        idle_counting;
   logic        idle_reached;
+  logic        idle_limit_on;
+  logic        idle_below;
+  logic [11:0] idle_count_up;
+  logic        idle_at_limit;
+  logic        idle_one_below;
   logic        idle_event;
   logic        idle_done;
   logic        idle_stage0;
@@ -452,10 +457,17 @@ module hcl_region
   // the limit is unknown until the configuration is loaded after power-up, so nothing counts before it
   // the count stops at the limit, and a limit applied below a running count is reached at once
   // idle_done allows one clear per idle period, since the count can stay at or above the limit for long
+  // the sum and compares read registers only, and mx_valid, which arrives late from the port, only selects
+  // among them: the next count reaches the limit if the count is there already, or if it counts and is one below
   assign idle_counting = cfg_loaded && !accept && (!mx_valid || hold);
-  assign idle_next = idle_count + 12'(idle_counting && idle_count < cfg_idle_limit);
-  assign idle_reached = cfg_loaded && cfg_idle_limit != 12'd0 && idle_count >= cfg_idle_limit;
-  assign idle_event = cfg_loaded && cfg_idle_limit != 12'd0 && !accept && !idle_done && idle_next >= cfg_idle_limit;
+  assign idle_limit_on = cfg_loaded && cfg_idle_limit != 12'd0;
+  assign idle_below = idle_count < cfg_idle_limit;
+  assign idle_count_up = idle_count + 12'd1;
+  assign idle_at_limit = !idle_below;
+  assign idle_one_below = idle_count_up >= cfg_idle_limit;
+  assign idle_next = idle_counting && idle_below ? idle_count_up : idle_count;
+  assign idle_reached = idle_limit_on && idle_at_limit;
+  assign idle_event = idle_limit_on && !accept && !idle_done && (idle_at_limit || (idle_counting && idle_one_below));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
