@@ -282,3 +282,128 @@ layout of the 49-row trial.
      - Derived from the measured growth after placement (7.4 points at the
        top, 4.1 in the partition), in run 017.
      - the floorplan check at the final stage of both levels
+
+Review of the release 1.1 repairs
+---------------------------------
+
+The mends of the five design faults of release 1.1 (ring frames at the end of
+a ring reset, merge suppression, the idle clear, a lowered idle limit, and
+the pairing of hit records across partitions) were read against the Interface
+specification and the Design specification as they stand after them, and the
+cases below were worked through the RTL. None needs a change to the design,
+so every fix is in the documents. The testbench runs named below were run on
+the mended RTL and pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Back-pressure does not run the idle count, so a port held closed with
+       ``mx_valid`` high keeps its window and merge suppression. With
+       ``W`` = 4, region 5 takes hit A at ts 300 and closes behind a stalled
+       serializer. 513 crossings later it takes hit B, which touches A, at ts
+       301. The step is 1, so B matches A and takes its label, although the
+       two lie a wrap apart.
+     - moderate
+     - The Interface specification's section Idle limit adds a condition of
+       use. Successive hits of a region must be less than 512 crossings
+       apart unless a clear comes between them. Because hits are offered
+       less than 128 crossings late, the serializer must not keep a port
+       closed for more than 384 crossings, or else the matrix must lower
+       ``mx_valid`` of a closed port for ``idle_limit`` cycles.
+     - the Interface specification, Idle limit. Not covered by a testbench
+       run. The testbench stops its crossing count while it holds the
+       serializer, and no stall spans a wrap.
+   * - The Interface specification bounded ``idle_limit`` by the core cycles
+       in 256 crossings without the crossing period, and gave no lower
+       bound. A limit below the quiet time between two touching hits of one
+       cluster clears the window between them. The two hits then take two
+       labels and no merge record joins them.
+     - moderate
+     - The bound is written with the system's crossing period ``T`` (below
+       ``256 T / 7.5 ns``), and the reset value of 512 cycles holds for a
+       period of 15 ns or more. The logic takes any value from 1, and
+       ``idle_limit`` must exceed the cycles with ``mx_valid`` low that the
+       matrix can leave between two hits that touch less than ``W``
+       crossings apart.
+     - the Interface specification, Idle limit. Not covered by a testbench
+       run.
+   * - The idle clear keeps the label table, and no hit expires it while the
+       region is quiet. With ``W`` = 4, region 6 allocates labels 0 to 14 at
+       ts 40 and goes quiet, is cleared at the idle limit, and takes its next
+       hit 512 crossings later, again at ts 40. The step of 0 is no jump,
+       every label reads as used 0 crossings ago, and the hit takes label
+       15.
+     - minor
+     - None in the logic, since keeping the labels is the mend of the idle
+       clear. The Interface specification's section Idle limit states that
+       the kept labels age modulo 512 and can read as busy a whole number of
+       wraps later, down to label 15.
+     - ``test=config +seed=4`` (labels 0 and 1 read as busy by their
+       timestamps after an idle clear, so the next hit at the same timestamp
+       takes label 2). A full table that gives label 15 is not covered.
+   * - A grant that comes back empty ahead of the other grant of its cycle
+       leaves a gap, and the record buffer drops a gap in a cycle that writes
+       no word. With partitions 1 and 2 bursting one region each and the turn
+       at partition 2, partition 0 offers a single hit. It is granted with
+       partition 1, and in the cycle of that transfer it is granted again
+       unseen, with partition 2. Its grant comes back empty ahead of
+       partition 2's record, and the builder writes no word in the next
+       cycle. No hit leaves with a fill, and the Interface specification's
+       rule on fills holds. The Design specification said that a gap costs
+       no output cycle.
+     - minor
+     - None in the logic. The Design specification's section Throughput says
+       when a gap arises and that it costs one output cycle while records
+       wait, and the Interface specification's section Ports of ``hcl_top``
+       says that the output can miss a word when a partition stops sending.
+     - Not covered. ``test=backpressure,packing +seed=2`` measures 2.0000
+       hits per cycle with two and three partitions bursting, but no run
+       checks the output rate while a partition stops sending.
+   * - "The clear also removes hits of the region that are still in the
+       pipeline" could be read as dropping them from the output. The clear
+       is piped behind them. With ``idle_limit`` = 1, a hit accepted at edge
+       ``k`` is labelled and written to the window at edge ``k + 2``, and the
+       clear empties the window and releases the ring, that hit included, at
+       edge ``k + 3``.
+     - minor
+     - The sentence in the Interface specification's section Idle limit now
+       says that hits accepted before the count reaches the limit are
+       processed against the window as it stood and keep their records, and
+       that the clear then removes them from the window and releases them.
+     - the Interface specification, Idle limit. Not covered by a testbench
+       run. A hit is still in stages 0 to 3 when the count reaches the limit
+       only for limits of 1 to 3, and the lowest non-zero limit that a run
+       applies is 10.
+   * - "Two hit records, of one region or of any two" and "a hit record in
+       lane 0 is older than one in lane 1 of the same region" suggest that
+       one transfer can carry one region twice. A partition takes its two hit
+       records from two different rings, and the event builder pairs records
+       of one region only across transfers.
+     - minor
+     - The Interface specification now says that a word's two hit records
+       can be of one region, of two regions of one partition or of two
+       partitions, with the older record of one region in the first slot,
+       and that the lanes of one transfer hold two different regions.
+     - the Interface specification, Records and output words and Ports of
+       ``hcl_part``. Every run of the design's testbench checks the order of
+       each region's records, first slot before second.
+   * - The rule that frames starting at the first two ``ring_clk`` edges
+       after the ring reset are dropped holds only behind the reset
+       synchronizers, which test mode bypasses. There a station leaves the
+       reset at the first edge. After a ring reset of two cycles, the oldest
+       of the three line bits that a station keeps can come from before the
+       reset, and the station then drops a frame that starts at the first
+       edge and takes its last bits for a new frame.
+     - minor
+     - The Interface specification's sections Register ring and Resets state
+       that in test mode frames are taken from the first edge after the
+       rise, which must meet that edge's recovery and removal times, and
+       that ``ring_rst_n`` must then be held low for at least three cycles.
+     - ``test=resets +seed=3`` covers functional mode, early and late
+       synchronizers included. Test mode is not covered, since the
+       testbench holds ``test_mode`` low.

@@ -170,8 +170,10 @@ fill                   [23:15] 511, [14:13] 3, all other bits 0
 =====================  ============================================================
 
 A merge record fills a whole word, first slot then second. Every other word
-holds two hit records, of one region or of any two, or one hit record in the
-first slot and a fill record in the second. A hit record leaves with a fill
+holds either two hit records or one hit record in the first slot and a fill
+record in the second. The two hit records can be of one region, of two regions
+of one partition or of regions of two partitions, and when both are of one
+region the older one is in the first slot. A hit record leaves with a fill
 only when the event builder holds no second hit record and has granted no
 partition that could bring one. Run code 2 is reserved.
 
@@ -216,8 +218,17 @@ crossings older than a new hit, as described in Matching and labels. A hit of
 the region after the clear never matches one of its hits from before it, even
 one that it touches. A neighbor's hit accepted in the cycle in which the count
 reaches ``idle_limit`` still finds the old window, and one accepted later
-finds it empty. The clear also removes hits of the region that are still in the
-pipeline.
+finds it empty. Hits that the region accepted before that cycle are still
+processed against the window as it stood and keep their labels and merge
+records. The clear follows them down the pipeline, so it removes them from the
+window as well, and they leave the ring with the other released hits.
+
+No hit expires the kept labels while the region is quiet, and their ages are
+taken modulo 512 when the next hit comes. A label whose last hit lies a whole
+number of wraps (512 crossings each) plus less than ``W`` crossings before a
+new hit therefore reads as busy, unless the new hit is a jump. The hit then
+takes another free label, or label 15 if all fifteen read as busy, and
+``UNCLUSTERED`` counts it.
 
 A count at or above a newly applied ``idle_limit`` has reached it. The region
 then clears in the first cycle after the capture that has no handshake, unless
@@ -225,10 +236,30 @@ it has already cleared since the count last restarted. A raised
 ``idle_limit`` lets a count that stopped at the old limit run on to the new
 one, with no second clear.
 
-``idle_limit`` must be set below the number of core cycles in 256 crossings.
-An ``idle_limit`` of 0 turns the idle clear off. With an ``idle_limit`` of 0,
-results are exact only while successive hits of a region are less than 512
-crossings apart.
+``idle_limit`` is counted in core cycles, while timestamps count crossings,
+whose period ``T`` is set by the system. ``idle_limit`` must be below the
+number of core cycles in 256 crossings, that is ``256 T / 7.5 ns``. The reset
+value of 512 cycles meets this for a crossing period of 15 ns or more. The
+logic works with any value from 1, but a hit after a clear never matches one
+from before it. ``idle_limit`` must therefore exceed the number of cycles with
+``mx_valid`` low that the matrix can leave between two hits of a region that
+touch and lie less than ``W`` crossings apart. An ``idle_limit`` of 0 turns
+the idle clear off.
+
+Back-pressure does not run the count. A port that takes no hit while its
+``mx_valid`` stays high therefore keeps the region's window, labels and merge
+suppression for as long as the stall lasts. Results are exact only while
+successive well-formed hits of a region are less than 512 crossings apart,
+unless a reset or a BIST comes between them. When an idle clear comes between
+them, a longer gap affects only the label ages above. Without one, a new hit
+can match window entries a whole wrap older, and a merge can be suppressed by
+one sent a wrap earlier. Hits are offered less than 128 crossings after their
+crossing, so a port that stays closed for more than 384 crossings can already
+break this. The serializer must not stall the output that long, or else the
+matrix must lower ``mx_valid`` of a closed port for ``idle_limit`` cycles
+during the stall. The neighbors of a closed region go on comparing against its
+window, so the condition on neighboring regions in Time and the window must
+hold during a stall as well.
 
 Ports of ``hcl_top``
 --------------------
@@ -261,7 +292,9 @@ where ``ser_valid`` and ``ser_ready`` are both high. Once ``ser_valid`` is
 high, ``ser_valid`` and ``ser_data`` hold until the word is taken or a core
 reset. When the serializer is always ready and the rings of two or more
 regions keep hits that may leave, the output settles to one word in every
-cycle, with two hit records in each word that holds hits.
+cycle, with two hit records in each word that holds hits. When a partition
+stops sending while others keep the output busy, the output can miss a word
+before it settles again.
 
 Scan chains 0 to 63 are the partitions' (chain ``16p + k`` is chain ``k`` of
 partition ``p``), chains 64 to 78 are the top's ``clk`` chains and chain 79 is
@@ -302,8 +335,9 @@ Port                      Dir    Meaning
 ========================  =====  ==================================================
 
 The lanes transfer at a rising edge where ``rec_valid`` is not zero and
-``rec_hold`` is low. Lane 1 is only valid with lane 0. A hit record in lane 0
-is older than one in lane 1 of the same region. When ``rec_merge`` is high
+``rec_hold`` is low. Lane 1 is only valid with lane 0. The two hit records of
+a transfer are of two different regions, and the hit records of one region are
+sent in the order in which its hits were accepted. When ``rec_merge`` is high
 both lanes are valid and hold the first and second slot of one merge record.
 The partition sends its merge records ahead of its hit records.
 
@@ -369,6 +403,12 @@ each station's synchronizer can take the rise at that edge or at the next,
 and the stations then leave the reset up to one edge apart. A frame that
 starts at the second or third edge is then taken whole or by no station, and
 frames from the fourth edge on are taken normally.
+
+These edges hold in functional mode. In test mode the synchronizers are
+bypassed, and every station leaves the reset at the first rising edge after
+``ring_rst_n`` rises, which must meet that edge's recovery and removal times.
+Frames that start at that edge or later are then taken normally, provided the
+ring reset was held as the section Resets states for test mode.
 
 Registers of every station:
 
@@ -475,13 +515,18 @@ held register, unchanged. The ports open once the core has captured it, a few
 Ring reset alone (``ring_rst_n``): the stations' frame logic, ``CONFIG``
 copies, ``TMR_MASK``, ``SEU_COUNT`` and status copies return to their reset
 values. ``ring_rst_n`` must be held low for at least two ``ring_clk`` cycles,
-with ``ring_in`` low throughout. ``ring_out`` is low while the ring reset is
-asserted, and frames that start as it ends are taken or dropped as the section
-Register ring states. The held register and the request are not changed
-asynchronously: an apply in progress completes with the data it started with,
-and only then does the held register return to the reset value of ``CONFIG``.
-The core keeps the configuration that it has applied, so traffic goes on. A
-core reset after a ring reset therefore reloads the reset value of ``CONFIG``.
+or three in test mode, with ``ring_in`` low throughout. A station keeps the
+last three bits of its line so that it can pass over a frame that started
+while its synchronizer still held it. In test mode it reads them at the first
+edge after the reset, where a bit left from before a reset of two cycles would
+make it drop a frame that starts at that edge and take the frame's last bits
+for a new one. ``ring_out`` is low while the ring reset is asserted, and
+frames that start as it ends are taken or dropped as the section Register ring
+states. The held register and the request are not changed asynchronously: an
+apply in progress completes with the data it started with, and only then does
+the held register return to the reset value of ``CONFIG``. The core keeps the
+configuration that it has applied, so traffic goes on. A core reset after a
+ring reset therefore reloads the reset value of ``CONFIG``.
 
 BIST
 ----

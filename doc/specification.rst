@@ -84,8 +84,12 @@ taking without having seen its next word, after the partitions that already
 offer one. Every grant holds an entry of the buffer until its transfer is
 seen. With two partitions of one hit record a transfer, two entries are paired
 into the word of the cycle while two more are granted, so the buffer has four
-entries of one transfer each. A granted transfer that does not come leaves at
-most a gap, which the buffer drops without an output cycle.
+entries of one transfer each. A granted transfer that does not come leaves a
+gap only when it is the lower-numbered of two grants and the other transfer
+comes, which happens to a partition granted unseen after its last record. The
+buffer drops a gap in a cycle of its own, in which it writes no word, so a gap
+costs one output cycle while records wait in the buffer, unless a border merge
+takes that cycle.
 
 Ports never stall the pipeline. Each ``mx_ready`` is a register computed from
 thresholds that count every hit in flight, as the Interface specification's
