@@ -79,6 +79,8 @@ puts "eco round $eco_round: $removed hold buffers removed"
 
 # the round's buffers may drive long wires that no later repair sees
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# a hold buffer that the round puts ahead of an output port becomes its driver, so it goes to the pin too
+source [file dirname [info script]]/port_buffers.tcl
 detailed_placement
 
 set touched {}
