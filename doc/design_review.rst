@@ -280,7 +280,8 @@ layout of the 49-row trial.
        no derivation.
      - minor
      - Derived from the measured growth after placement (7.4 points at the
-       top, 4.1 in the partition), in run 017.
+       top, 4.1 in the partition), in run 017. The window is added to the
+       floorplan's own figure, which may lie two points off the target.
      - the floorplan check at the final stage of both levels
 
 Review of the release 1.1 repairs

@@ -249,20 +249,46 @@ foreach inst $macros {
         set part_bottom [expr {min($part_bottom, [[$inst getBBox] yMin])}]
     }
 }
-# the floorplan must sit on the target, placement may add up to ten points of repair buffers and sizing, and the
-# tree, the hold repair and the repairs on the routes up to ten more
-set lowest [expr {$utilization - 0.02}]
-if {[string match 1_* $stage]} {
-    set highest [expr {$utilization + 0.02}]
-} elseif {[string match 2_* $stage]} {
-    set highest [expr {$utilization + 0.10}]
-} else {
-    set highest [expr {$utilization + 0.20}]
-}
 if {$level eq "hcl_part"} {
     set free_area [expr {[area_um2 $core] - $sram_area}]
 } else {
     set free_area [expr {[um [expr {[$core xMax] - [$core xMin]}]] * [um [expr {$part_bottom - [$core yMin]}]] - $sram_area}]
+}
+
+# the floorplan must sit within two points of the target, placement may add up to ten points of repair buffers
+# and sizing to the floorplan's own figure, and the tree, the hold repair and the repairs on the routes up to ten
+# more; the floorplan's cell area is summed from its def by master
+set lowest [expr {$utilization - 0.02}]
+if {[string match 1_* $stage]} {
+    set highest [expr {$utilization + 0.02}]
+} else {
+    set floorplan_def $results/1_floorplan.def
+    if {![file exists $floorplan_def]} {
+        fail "utilization: $floorplan_def is missing, so the growth since the floorplan can't be judged"
+        set floorplan_area $cell_area
+    } else {
+        set floorplan_area 0.0
+        set file [open $floorplan_def]
+        set in_components 0
+        while {[gets $file line] >= 0} {
+            if {[regexp {^COMPONENTS } $line]} {
+                set in_components 1
+            } elseif {[regexp {^END COMPONENTS} $line]} {
+                break
+            } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+                set master [[ord::get_db] findMaster $master_name]
+                if {$master eq "NULL"} {
+                    fail "utilization: master $master_name of the floorplan is unknown"
+                } elseif {![$master isBlock] && ![$master isFiller] \
+                        && [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+                    set floorplan_area [expr {$floorplan_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+                }
+            }
+        }
+        close $file
+    }
+    set growth [expr {[string match 2_* $stage] ? 0.10 : 0.20}]
+    set highest [expr {$floorplan_area / $free_area + $growth}]
 }
 set achieved [expr {$cell_area / $free_area}]
 set message [format "utilization %.1f%%, allowed %.0f%% to %.0f%%: %.0f um2 of cells over %.0f um2" \
