@@ -503,9 +503,9 @@ of six to ten, so it can take no more cells out of the design.
 
 The requirements estimated 18,000 cells per partition and 13,000 at the top,
 85,000 for all levels as placed. That estimate stands only as an estimate.
-The frozen netlists hold about twice as many cells, and their sizes by unit
+The netlists hold about twice as many cells, and their sizes by unit
 are given below. They were read from ``build/hcl_part/synth.v`` and
-``build/hcl_top/synth.v``, synthesized from the RTL frozen at commit 158374b,
+``build/hcl_top/synth.v``, synthesized from the RTL of commit aadecb6,
 by ``scripts/size_by_unit.py`` with the slow Liberty of the cells and the
 macros. Areas are in um2 and the cell counts leave out the macros.
 
@@ -523,16 +523,16 @@ Partition, all four regions:
 =======================================  ======  =====  ==========
 Unit                                      Cells  Flops  Area (um2)
 =======================================  ======  =====  ==========
-window and label table                   13,185  1,464     183,633
-compares                                  6,691    126      71,526
-merge queues                              4,152  1,756     107,351
-ring control and release                  6,175  1,460     114,031
-pipeline                                  4,415    964      78,070
-output arbiter                            2,395     71      26,349
-ring station                              1,744    409      31,809
-BIST bus and compare                        329    118       8,540
+window and label table                   12,838  1,464     180,562
+compares                                  6,745    126      71,700
+merge queues                              3,631  1,744     102,241
+ring control and release                  5,848  1,460     111,520
+pipeline                                  4,766    970      81,496
+output arbiter                            2,407     71      26,115
+ring station                              1,773    414      32,176
+BIST bus and compare                        328    118       8,531
 other                                         6      4         232
-total                                    39,092  6,372     621,542
+total                                    38,342  6,371     614,574
 RM_IHPSG13_2P_256x32_c2_bm_bist (macro)       4      0     385,067
 =======================================  ======  =====  ==========
 
@@ -546,19 +546,20 @@ Top, without the partitions' contents:
 =======================================  ======  =====  ==========
 Unit                                      Cells  Flops  Area (um2)
 =======================================  ======  =====  ==========
-edge copies                               2,108    954      57,492
-border compares and queues               10,592  2,793     211,623
-event builder                             2,558     74      28,402
-FIFO control                                697    354      20,706
-ring stations                             1,356    316      24,786
-BIST                                        384    134       9,228
-other                                        30      4         406
-total                                    17,725  4,629     352,645
+edge copies                               2,016    954      56,793
+border compares and queues               10,775  2,790     212,524
+event builder                             4,880    350      62,231
+FIFO control                                825    354      22,033
+ring stations                             1,397    326      25,547
+BIST                                        633    374      21,087
+other                                        31      4         405
+total                                    20,557  5,152     400,619
 RM_IHPSG13_2P_256x32_c2_bm_bist (macro)       2      0     192,533
-hcl_part (macro)                              4      0   7,435,468
+hcl_part (macro)                              4      0   7,430,149
 =======================================  ======  =====  ==========
 
-The area of ``hcl_part`` is that of its timing view. The top's ``other``
+The area of ``hcl_part`` is that of its timing view. The top's BIST row
+holds the controller and the BIST stages, and its ``other``
 holds its reset synchronizers, the inverters beside them that drive the
 partitions, and the tie cell and buffers that hold the top's own scan outputs
 low until the chains are stitched.
@@ -574,53 +575,51 @@ hold delay cells. Filler, decap and macros are shown apart and are not in
 the total.
 
 Partition, read from ``build/hcl_part/2_place.def`` and
-``build/hcl_part/6_final.def`` of the release build (run 009, flow commit
-b8291ea) from the frozen RTL:
+``build/hcl_part/6_final.def`` of the build of run 019:
 
 ========================  =========  =======  =======
 Class                     synthesis  2_place  6_final
 ========================  =========  =======  =======
-antenna diodes                    0        0        3
+antenna diodes                    0        0        4
 spares                            0        0    1,458
-from synthesis               39,092   35,571   35,462
-hold delay cells                  0        1    1,089
-port buffers                      0      352      199
-clock tree                        0        0    1,277
+from synthesis               38,342   34,708   34,679
+hold delay cells                  0        2      964
+port buffers                      0      353      208
+clock tree                        0        0    1,193
 tie cells                         0      792      792
-repeaters and rebuffers           0    7,463    7,800
-logic remapped by repair          0      360      360
+repeaters and rebuffers           0    7,705    8,984
+logic remapped by repair          0      460      460
 unclassified                      0        0        0
-total cells                  39,092   44,539   48,440
-filler                            0        0   60,829
-decap                             0        0    7,563
+total cells                  38,342   44,020   48,742
+filler                            0        0   61,652
+decap                             0        0    7,494
 macros                            4        4        4
 ========================  =========  =======  =======
 
 Top, read from ``build/hcl_top/2_place.def`` and ``build/hcl_top/6_final.def``
-of the build of run 010 (commit 807352e), whose partition equals the one
-above:
+of the same build:
 
 ========================  =========  =======  =======
 Class                     synthesis  2_place  6_final
 ========================  =========  =======  =======
-antenna diodes                    0        0    1,430
+antenna diodes                    0        0    1,461
 spares                            0        0    1,728
-from synthesis               17,725   17,078   16,920
-hold delay cells                  0        1    1,031
-port buffers                      0      604      563
-clock tree                        0        0      943
-tie cells                         0      404      413
-repeaters and rebuffers           0    6,912    7,952
-logic remapped by repair          0        1       11
+from synthesis               20,557   19,522   19,391
+hold delay cells                  0        0    2,641
+port buffers                      0      603      538
+clock tree                        0        0    1,210
+tie cells                         0      518      528
+repeaters and rebuffers           0    7,688    8,945
+logic remapped by repair          0       98      151
 unclassified                      0        0       11
-total cells                  17,725   25,000   31,002
-filler                            0        0   49,660
-decap                             0        0    5,899
+total cells                  20,557   28,429   36,604
+filler                            0        0   25,138
+decap                             0        0    4,645
 macros                            6        6        6
 ========================  =========  =======  =======
 
 At the top the repeaters are the largest class, and rose from 4,697 in run
-007 to 7,952. Holding the top's data nets to 0.6 ns of slew alone took the
+007 to 8,945. Holding the top's data nets to 0.6 ns of slew alone took the
 top from 29,253 to 30,663 cells in run 008. The repeaters were not broken
 down by net. The antenna diodes
 come next: one stands beside each partition input and each gate that a
@@ -628,7 +627,11 @@ partition drives, since the partition's abstract carries no antenna values.
 The hold delay cells fell from 1,874 in run 007 to 1,490 once the partitions'
 clocks were aligned on sign-off's library and extraction (run 009). They
 were 1,031 in run 010, whose flow adds no hold margin of the top's own on the
-matrix inputs, and were not broken down by path either.
+matrix inputs, and are 2,641 in run 019. Sorted by the first cell that each
+drives in run 019, 957 stand before the registers of the border queues, which
+take the partitions' edge streams, 159 before the partitions' matrix inputs
+and 63 before ``ser_data``, and 902 drive another delay cell of a chain. Why
+the queues' inputs take more of them than in run 010 was not traced.
 
 The breakdown below was read from run 007's partition (commit 2f48a26),
 which had 48,883 cells against the 48,440 above.

@@ -12,7 +12,7 @@ UNITS = {
     "hcl_part": [
         ("window and label table", REGION + r"(u_window\.|result_own\[)"),
         ("compares", REGION + r"(u_neighbor\.|result_(before|after|pair))"),
-        ("merge queues", REGION + r"(u_queue\.|last_(valid|label|mask|dirty)\[)"),
+        ("merge queues", REGION + r"(u_queue\.|kept_(valid|label|before)(\[|\$))"),
         ("ring control and release", REGION + r"(u_ring\.|ring_count\[|write_(valid|record))"),
         ("pipeline", REGION + r"|^(west|east)_room\$"),
         ("output arbiter", r"^u_output\."),
@@ -25,7 +25,7 @@ UNITS = {
         ("event builder", r"^u_event_builder\."),
         ("FIFO control", r"^u_output_fifo\."),
         ("ring stations", r"^u_(west|east)_registers\."),
-        ("BIST", r"^u_bist\."),
+        ("BIST", r"^(u_bist\.|g_bist_stage\[\d+\]\.|u_bist_stage_fifo\.)"),
     ],
 }
 OTHER = "other"
