@@ -15,6 +15,9 @@ module hcl_tb;
   // of one word take a cycle each. Two backgrounds on 256 words need 5120 cycles at least.
   localparam int MARCH_CYCLES = 2 * 10 * 256;
 
+  // ports that take a hit at the last edge before a BIST start closes them
+  localparam int TIMED_PORTS[4] = '{2, 6, 11, 12};
+
   // register addresses
   localparam int REG_ID = 'h00;
   localparam int REG_CONFIG = 'h01;
@@ -154,12 +157,14 @@ module hcl_tb;
   // border merges, by queue (2b is the west side of border b), as the handshake edges of their hits
   localparam int BORDER_QUEUES = 6;
   localparam int BORDER_LATENCY = 6;
+  localparam int BORDER_QUEUE_DEPTH = 8;
   longint border_due[BORDER_QUEUES][$];
   int border_checked = 0;
 
   // bookkeeping
   longint cycle = 0;
   longint last_accept_cycle[REGIONS];
+  longint last_ready_cycle[REGIONS];
   int accepted_total = 0;
   int accepted_region[REGIONS];
   int output_region[REGIONS];
@@ -176,6 +181,7 @@ module hcl_tb;
   int applying_idle_limit = -1;
   int full_events[REGIONS];
   int bist_events = 0;
+  bit bist_closing = 0;
   int watch_accepted = 0;
   int watch_first_output = -1;
 
@@ -555,6 +561,15 @@ module hcl_tb;
                        data_before));
       accepted = mx_valid & mx_ready;
       closed_seen |= mx_valid & ~mx_ready;
+      for (int region = 0; region < REGIONS; region++)
+        if (mx_ready[region])
+          last_ready_cycle[region] = cycle;
+
+      // the hold also releases the hits that ports took while the BIST start crossed
+      if (bist_closing && mx_ready == '0) begin
+        bist_events++;
+        bist_closing = 0;
+      end
       accept_hits(accepted);
 
       // release conditions; the idle one opens three cycles early to cover the exact edge of the limit
@@ -1798,6 +1813,54 @@ module hcl_tb;
       fail("ports did not open after the BIST");
   endtask
 
+  // Both clocks stand at one phase when a timed start begins its frame, so that the hold closes the ports at the
+  // same edge counted from there.
+  longint ring_phase_ps = -1;
+
+  task automatic align_ring_phase();
+    longint phase;
+    for (int waited = 0; waited < 16; waited++) begin
+      @(negedge ring_clk);
+      phase = longint'($realtime * 1000.0) % longint'(period_ns * 1000.0);
+      if (ring_phase_ps < 0)
+        ring_phase_ps = phase;
+      if (phase == ring_phase_ps)
+        return;
+    end
+    fail("no ring_clk edge at the phase of the first timed BIST start");
+  endtask
+
+  // every mx_ready falls at one edge, which is returned as the last edge at which the ports were open
+  task automatic timed_bist_start(output longint last_open);
+    int waited;
+    bist_events++;
+    bist_closing = 1;
+    ring_write(STATION_WEST, REG_BIST_CTRL, 16'h0001);
+    waited = 0;
+    while (mx_ready != '0 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (mx_ready != '0)
+      fail("ports still open after the BIST start");
+    last_open = last_ready_cycle[0];
+    for (int region = 1; region < REGIONS; region++)
+      if (last_ready_cycle[region] != last_open)
+        fail($sformatf("mx_ready[%0d] fell %0d edges after mx_ready[0] at the BIST start", region,
+                       last_ready_cycle[region] - last_open));
+  endtask
+
+  task automatic timed_bist_end(longint last_open);
+    wait_bist_end();
+    if (mx_ready != 16'hffff)
+      fail($sformatf("ports %04h opened before the others at the end of the BIST", mx_ready));
+    if (cycle - last_open < MARCH_CYCLES)
+      fail($sformatf("ports opened %0d cycles after they closed, too soon for March C-", cycle - last_open));
+    if (outstanding() != 0)
+      fail($sformatf("%0d records from before the BIST had not left when the ports opened", outstanding()));
+    model.clear_all();
+  endtask
+
   // The SRAM model holds a read data bit at one in the SRAMs whose path contains +sram_fault, either ring SRAM r
   // of partition p (u_partP.g_region[R]) or output FIFO SRAM h (u_output_fifo.g_sram[H]). The BIST must report
   // exactly that SRAM.
@@ -2043,6 +2106,30 @@ module hcl_tb;
     settle();
   endtask
 
+  // The target region's label 3 lies in its border column one crossing after the source's hits. A merge with an
+  // after mask is never suppressed, so every source hit sends one, and a run of them passes every entry of the queue.
+  task automatic border_after_label(int west, int side);
+    int source;
+    int target;
+    int source_dc;
+    int target_dc;
+    int ts;
+    source = side == 0 ? west : west + 1;
+    target = side == 0 ? west + 1 : west;
+    source_dc = side == 0 ? 15 : 0;
+    target_dc = side == 0 ? 0 : 15;
+    ts = 150 + 10 * side;
+    for (int label = 0; label < 3; label++)
+      send(target, make_hit(8, pixel_addr(20 + 40 * label, 0), 0, ts + 1));
+    send(target, make_hit(target_dc, pixel_addr(130, side), 0, ts + 1));
+    intent(last_label[target] == 3, "label 3 in the target's border column");
+    for (int index = 0; index < BORDER_QUEUE_DEPTH; index++) begin
+      send(source, make_hit(source_dc, pixel_addr(130, side ^ 1), 0, ts));
+      intent(last_merges[source] == 1, "border merge with label 3 in its after mask");
+    end
+    settle();
+  endtask
+
   // the target region holds labels 0, 1 and 2 in its border column, at rows 100, 110 and 102
   task automatic border_growth(int west, int side);
     int source;
@@ -2195,6 +2282,11 @@ module hcl_tb;
       for (int side = 0; side < 2; side++)
         border_growth(west, side);
 
+    // border merges naming the target's label 3 after the new hit, at every partition border and both ways
+    for (int west = 3; west <= 11; west += 4)
+      for (int side = 0; side < 2; side++)
+        border_after_label(west, side);
+
     if (PROBES)
       intent(border_checked > 0, "border merges timed at the event builder");
 
@@ -2299,6 +2391,36 @@ module hcl_tb;
     settle();
     check_counters();
 
+    // A BIST start on an idle design gives the edge at which the hold closes the ports. The same start then meets
+    // a hit at that last open edge in four ports, a touching pair across the border of partitions 2 and 3 among
+    // them, and these must leave before the march.
+    begin
+      longint first_start;
+      longint last_open;
+      longint offer_edge;
+      align_ring_phase();
+      first_start = cycle;
+      timed_bist_start(last_open);
+      offer_edge = last_open - first_start;
+      $display("BIST start closed the ports %0d edges after the frame", offer_edge);
+      timed_bist_end(last_open);
+      align_ring_phase();
+      offer_edge += cycle;
+      offer(TIMED_PORTS[0], make_hit(6, pixel_addr(70, 0), 0, 300), int'(offer_edge - cycle - 2));
+      offer(TIMED_PORTS[1], make_hit(9, pixel_addr(90, 1), 2, 300), int'(offer_edge - cycle - 2));
+      offer(TIMED_PORTS[2], make_hit(15, pixel_addr(110, 1), 0, 300), int'(offer_edge - cycle - 2));
+      offer(TIMED_PORTS[3], make_hit(0, pixel_addr(110, 0), 0, 300), int'(offer_edge - cycle - 2));
+      timed_bist_start(last_open);
+      intent(last_open == offer_edge, "ports closed at the edge of the first timed start");
+      foreach (TIMED_PORTS[port])
+        intent(last_accept_cycle[TIMED_PORTS[port]] == last_open, "hit taken at the last open edge");
+      intent(last_merges[TIMED_PORTS[2]] == 1, "border merge from a hit taken at the last open edge");
+      timed_bist_end(last_open);
+      snapshot();
+      ring_expect(STATION_WEST, REG_BIST_STATUS, 16'h0002, "BIST_STATUS after a start that met hits");
+      ring_expect(STATION_WEST, REG_BIST_PARTS, 16'h0000, "BIST_PARTS after a start that met hits");
+    end
+
     // an idle limit of 0 keeps the window however long the port is quiet
     apply_config(4, 0);
     send(5, make_hit(2, pixel_addr(90, 0), 0, 300));
@@ -2360,6 +2482,7 @@ module hcl_tb;
     for (int region = 0; region < REGIONS; region++) begin
       offering[region] = 0;
       last_accept_cycle[region] = 0;
+      last_ready_cycle[region] = 0;
       accepted_region[region] = 0;
       output_region[region] = 0;
       last_label[region] = LABEL_NONE;
