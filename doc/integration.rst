@@ -163,47 +163,52 @@ Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS``. Its upper grid runs straps of
-6.00 um on TopMetal2 at a pitch of 60 um across the whole outline, over
+10.00 um on TopMetal2 at a pitch of 60 um across the whole outline, over
 straps of 4.00 um on TopMetal1 that repeat with the partitions. Supply
-enters through five taps per rail on TopMetal2, each a piece of a TopMetal2
-strap pinned at the die edge. The south taps lie on the southmost strap of
-each rail at a quarter, a half and three quarters of the die width, and are
-20 um long. The west and east taps lie on the middle strap of each rail and
-reach from the die edge to 20 um inside the strap's end.
+enters through five taps per rail on TopMetal2, each a piece of TopMetal2
+pinned at the die edge. The south taps are 40 um wide and run up from the
+south edge to the southmost strap of their rail, at the middle of each third
+of the die width, with the two rails 5 um apart. The VSS strap lies south of
+the VDD strap, so it is cut where each VDD tap crosses it. The west and east
+taps lie on the middle strap of each rail and reach from the die edge to
+40 um inside the strap's end.
 
 =====  ====================  ===============  ================
 Rail   Tap                   Centre (um)      Size (um)
 =====  ====================  ===============  ================
-VDD    south                 1411.92, 48.78   20.00 by 6.00
-VDD    south                 2823.84, 48.78   20.00 by 6.00
-VDD    south                 4235.76, 48.78   20.00 by 6.00
-VDD    west                  28.34, 828.78    56.68 by 6.00
-VDD    east                  5625.08, 828.78  45.20 by 6.00
-VSS    south                 1411.92, 18.78   20.00 by 6.00
-VSS    south                 2823.84, 18.78   20.00 by 6.00
-VSS    south                 4235.76, 18.78   20.00 by 6.00
-VSS    west                  18.22, 798.78    36.44 by 6.00
-VSS    east                  5615.08, 798.78  65.20 by 6.00
+VDD    south                 963.78, 28.89    40.00 by 57.78
+VDD    south                 2846.34, 28.89   40.00 by 57.78
+VDD    south                 4683.90, 28.89   40.00 by 57.78
+VDD    west                  38.34, 832.78    76.68 by 10.00
+VDD    east                  5615.08, 832.78  65.20 by 10.00
+VSS    south                 918.78, 13.89    40.00 by 27.78
+VSS    south                 2801.34, 13.89   40.00 by 27.78
+VSS    south                 4728.90, 13.89   40.00 by 27.78
+VSS    west                  28.22, 802.78    56.44 by 10.00
+VSS    east                  5605.08, 802.78  85.20 by 10.00
 =====  ====================  ===============  ================
 
-The centres are those of the sign-off configuration, for the floorplan that
-it was last run on. The final layout writes them again with each build, and
-the places of the west and east taps move with the height of the die. The
-drop budget that the chip's own grid shares is given in the Design
+The sign-off configuration feeds each tap 1 um inside the die edge, at the
+middle of its width. The final layout writes the feed points again with each build, and the
+places of the west and east taps move with the height of the die. The drop
+budget that the chip's own grid shares is given in the Design
 specification's section Power.
 
 The static drop below was read by the sign-off command with the power of
 the testbench's ``workload`` run, in which all sixteen matrix ports burst
-and the output runs at full rate. The density is that of the merged GDS of
-the top against the kit's global windows. Both come from run 018, the build of
-release 1.1.
+and the output runs at full rate. The partition's figures come from its
+whole sign-off run in run 019. The top's come from a run of the sign-off
+command's power and drop checks alone on a layout of the grid above, in run
+019, whose whole sign-off has not been run. The density is that of the
+merged GDS of release 1.1 (run 018) against the kit's global windows, and
+was not measured again.
 
 ==========================  ============  ============  ================
 Figure                      ``hcl_part``  ``hcl_top``   Both levels
 ==========================  ============  ============  ================
-Power                       32.7 mW       167.7 mW
-Static drop at peak         0.049%        0.713%        0.762%
-Static drop at 1.25 x peak  0.061%        0.891%        0.952% (max 2%)
+Power                       32.1 mW       168.9 mW
+Static drop at peak         0.039%        0.613%        0.652%
+Static drop at 1.25 x peak  0.049%        0.766%        0.815% (max 2%)
 ==========================  ============  ============  ================
 
 ==========  =======  ============
@@ -232,7 +237,7 @@ Metal1          cell rails of the supply grid, cell pins
 Metal2 to 5     signals of both levels, and clock nets on Metal3 to Metal5
 Metal5          supply straps over the partitions and the SRAMs, 2.40 um
 TopMetal1       top signals, supply straps of the partitions and the top, 4.00 um
-TopMetal2       supply straps of the top, 6.00 um at 60 um, and the supply taps
+TopMetal2       supply straps of the top, 10.00 um at 60 um, and the supply taps
 ==============  =================================================================
 
 Inside the block, the SRAMs keep a halo of 10 um at their sides and 5 um

@@ -47,7 +47,7 @@ set pin_strap_layer TopMetal1
 set pin_strap_width 4.00
 set pin_strap_pitch 40.00
 set top_strap_layer TopMetal2
-set top_strap_width 6.00
+set top_strap_width 10.00
 set top_strap_pitch 60.00
 set supply_tap_width 40.0
 set supply_tap_gap 5.0
