@@ -166,26 +166,27 @@ The block has one supply, ``VDD`` and ``VSS``. Its upper grid runs straps of
 10.00 um on TopMetal2 at a pitch of 60 um across the whole outline, over
 straps of 4.00 um on TopMetal1 that repeat with the partitions. Supply
 enters through five taps per rail on TopMetal2, each a piece of TopMetal2
-pinned at the die edge. The south taps are 40 um wide and run up from the
+pinned at the die edge. The south taps are 28 um wide, under the 30 um
+above which TopMetal2 needs slits, and run up from the
 south edge to the southmost strap of their rail, at the middle of each third
 of the die width, with the two rails 5 um apart. The VSS strap lies south of
 the VDD strap, so it is cut where each VDD tap crosses it. The west and east
 taps lie on the middle strap of each rail and reach from the die edge to
-40 um inside the strap's end.
+28 um inside the strap's end.
 
 =====  ====================  ===============  ================
 Rail   Tap                   Centre (um)      Size (um)
 =====  ====================  ===============  ================
-VDD    south                 963.78, 28.89    40.00 by 57.78
-VDD    south                 2846.34, 28.89   40.00 by 57.78
-VDD    south                 4683.90, 28.89   40.00 by 57.78
-VDD    west                  38.34, 832.78    76.68 by 10.00
-VDD    east                  5615.08, 832.78  65.20 by 10.00
-VSS    south                 918.78, 13.89    40.00 by 27.78
-VSS    south                 2801.34, 13.89   40.00 by 27.78
-VSS    south                 4728.90, 13.89   40.00 by 27.78
-VSS    west                  28.22, 802.78    56.44 by 10.00
-VSS    east                  5605.08, 802.78  85.20 by 10.00
+VDD    south                 957.78, 28.89    28.00 by 57.78
+VDD    south                 2840.34, 28.89   28.00 by 57.78
+VDD    south                 4689.90, 28.89   28.00 by 57.78
+VDD    west                  32.34, 832.78    64.68 by 10.00
+VDD    east                  5621.08, 832.78  53.20 by 10.00
+VSS    south                 924.78, 13.89    28.00 by 27.78
+VSS    south                 2807.34, 13.89   28.00 by 27.78
+VSS    south                 4722.90, 13.89   28.00 by 27.78
+VSS    west                  22.22, 802.78    44.44 by 10.00
+VSS    east                  5611.08, 802.78  73.20 by 10.00
 =====  ====================  ===============  ================
 
 The sign-off configuration feeds each tap 1 um inside the die edge, at the
@@ -206,9 +207,9 @@ was not measured again.
 ==========================  ============  ============  ================
 Figure                      ``hcl_part``  ``hcl_top``   Both levels
 ==========================  ============  ============  ================
-Power                       32.1 mW       168.9 mW
-Static drop at peak         0.039%        0.613%        0.652%
-Static drop at 1.25 x peak  0.049%        0.766%        0.815% (max 2%)
+Power                       32.1 mW       168.7 mW
+Static drop at peak         0.039%        0.620%        0.659%
+Static drop at 1.25 x peak  0.049%        0.775%        0.824% (max 2%)
 ==========================  ============  ============  ================
 
 ==========  =======  ============

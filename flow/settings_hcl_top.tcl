@@ -49,7 +49,8 @@ set pin_strap_pitch 40.00
 set top_strap_layer TopMetal2
 set top_strap_width 10.00
 set top_strap_pitch 60.00
-set supply_tap_width 40.0
+# under the kit's 30 um, above which TopMetal2 needs slits (Slt.c.TM2)
+set supply_tap_width 28.0
 set supply_tap_gap 5.0
 
 # scan

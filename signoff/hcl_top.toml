@@ -53,8 +53,8 @@ load_ff = 10
 # the five taps per rail on TopMetal2 that flow/grid_hcl_top.tcl draws, three south, one west and one east,
 # each fed 1 um inside the die edge
 [power]
-sources.VDD = [["TopMetal2", 963.78, 1.00], ["TopMetal2", 2846.34, 1.00], ["TopMetal2", 4683.90, 1.00], ["TopMetal2", 1.00, 832.78], ["TopMetal2", 5646.68, 832.78]]
-sources.VSS = [["TopMetal2", 918.78, 1.00], ["TopMetal2", 2801.34, 1.00], ["TopMetal2", 4728.90, 1.00], ["TopMetal2", 1.00, 802.78], ["TopMetal2", 5646.68, 802.78]]
+sources.VDD = [["TopMetal2", 957.78, 1.00], ["TopMetal2", 2840.34, 1.00], ["TopMetal2", 4689.90, 1.00], ["TopMetal2", 1.00, 832.78], ["TopMetal2", 5646.68, 832.78]]
+sources.VSS = [["TopMetal2", 924.78, 1.00], ["TopMetal2", 2807.34, 1.00], ["TopMetal2", 4722.90, 1.00], ["TopMetal2", 1.00, 802.78], ["TopMetal2", 5646.68, 802.78]]
 
 [[crossing]]
 scheme = "synchroniser"
