@@ -129,7 +129,7 @@ its own unscaled extraction, and 31,067 cells (run 016: 32,053). Its
 global route left 109 gcell edges over their adjusted capacity, none short
 of tracks (1,159 in run 016).
 
-.. figure:: ../doc/images/hcl_top_congestion.png
+.. figure:: images/018-hcl_top-congestion.png
    :width: 700
    :alt: gcells of the top's global route over their capacity
 
