@@ -575,7 +575,7 @@ hold delay cells. Filler, decap and macros are shown apart and are not in
 the total.
 
 Partition, read from ``build/hcl_part/2_place.def`` and
-``build/hcl_part/6_final.def`` of the build of run 019:
+``build/hcl_part/6_final.def`` of the build of run 019 (commit 7ef104c):
 
 ========================  =========  =======  =======
 Class                     synthesis  2_place  6_final

@@ -60,4 +60,10 @@ hcl_top   224c467  sign-off       +0.365    0         +0.098     0         0    
 hcl_part  224c467  release        +0.355    0         +0.078     0         0        817,572          018-release-1.1.rst
 hcl_top   a4bb70f  sign-off       +0.283    0         +0.125     0         0        570,338          018-release-1.1.rst
 hcl_top   a4bb70f  release        +0.283    0         +0.125     0         0        570,338          018-release-1.1.rst
+hcl_top   aadecb6  route (t1)     not read  not read  not read   14 short  1        not read         019-release-1.1-mends.rst
+hcl_top   08c7e02  final (t3)     +0.362    0         +0.146     0         0        632,589          019-release-1.1-mends.rst
+hcl_part  7ef104c  sign-off       +0.261    0         +0.040     0         0        809,839          019-release-1.1-mends.rst
+hcl_top   7ef104c  sign-off       +0.389    0         +0.113     0         3        632,756          019-release-1.1-mends.rst
+hcl_top   2576ac1  final          +0.326    0         +0.146     0         0        not read         019-release-1.1-mends.rst
+hcl_top   c372ec9  final          +0.365    0         +0.146     0         0        not read         019-release-1.1-mends.rst
 ========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
