@@ -1,13 +1,15 @@
-Mends of release 1.1, laid out and signed off
-=============================================
+Mends of release 1.1, laid out and put to sign-off
+==================================================
 
-This run lays out once, and signs off at both levels, the mends of the five
-design faults of release 1.1 (ring frames at the end of a ring reset, merge
-suppression, the idle clear, a lowered idle limit, and output words that pair
-hit records of different partitions), the south supply taps brought to the
-die edge, and the kit's extra DRC rules on the top. The build folder started
-empty, and every stage ran from the committed sources by ``make all`` and
-then ``make signoff``, on commit 7ef104c.
+This run lays out once the mends of the five design faults of release 1.1
+(ring frames at the end of a ring reset, merge suppression, the idle clear,
+a lowered idle limit, and output words that pair hit records of different
+partitions), with the south supply taps brought to the die edge and the
+kit's extra DRC rules on the top, and runs the whole sign-off of both levels
+on it. The build folder started empty. The stages ran by ``make`` from the
+committed sources as the trials below mended them, and ``make signoff`` ran
+on commit 7ef104c. The top's failures there led to a mended grid, which was
+laid out again and read by part of the sign-off groups.
 
 Setup at the idle compare
 -------------------------
