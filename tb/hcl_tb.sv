@@ -1832,17 +1832,8 @@ module hcl_tb;
 
   // every mx_ready falls at one edge, which is returned as the last edge at which the ports were open
   task automatic timed_bist_start(output longint last_open);
-    int waited;
-    bist_events++;
     bist_closing = 1;
-    ring_write(STATION_WEST, REG_BIST_CTRL, 16'h0001);
-    waited = 0;
-    while (mx_ready != '0 && waited < 400) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (mx_ready != '0)
-      fail("ports still open after the BIST start");
+    start_bist();
     last_open = last_ready_cycle[0];
     for (int region = 1; region < REGIONS; region++)
       if (last_ready_cycle[region] != last_open)
