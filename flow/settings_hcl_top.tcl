@@ -47,6 +47,8 @@ set pin_strap_layer TopMetal1
 set pin_strap_width 4.00
 set pin_strap_pitch 40.00
 set top_strap_layer TopMetal2
+# the vdd taps cut the southmost vss strap into pieces that one tap each feeds from one end, so the current
+# spreads through these straps: 6 um left vss at 0.833% of drop, 10 um at 0.620% (run 019)
 set top_strap_width 10.00
 set top_strap_pitch 60.00
 # under the kit's 30 um, above which TopMetal2 needs slits (Slt.c.TM2)
