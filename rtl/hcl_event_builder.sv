@@ -5,6 +5,7 @@ module hcl_event_builder (
   input  logic [3:0][1:0]  rec_valid,
   input  logic [3:0]       rec_merge,
   input  logic [3:0][63:0] rec_data,
+  input  logic [3:0]       rec_next,
   output logic [3:0]       rec_hold,
 
   input  logic [5:0]       queue_ready,
@@ -66,8 +67,6 @@ module hcl_event_builder (
   logic        first_granted;
   logic        second_granted;
   logic [1:0]  in_flight;
-  logic        first_in;
-  logic        second_in;
   logic [63:0] first_data;
   logic [63:0] second_data;
   logic        first_merge;
@@ -104,14 +103,13 @@ module hcl_event_builder (
     end
   end
 
-  assign first_in = (first_hot & offered) != 4'b0000;
-  assign second_in = (second_hot & offered) != 4'b0000;
+  // lane 0's valid was known a cycle ahead from rec_next, and the simulation checks that each grant brings a word
+  logic unused_lane_valids;
+  assign unused_lane_valids = ^offered;
 
   // record buffer
-  // Each grant holds an entry, written at the tail whether its transfer comes or not. A second transfer behind a
-  // first that did not come leaves a gap, which the buffer drops or fills from the head.
+  // Only words that are there are granted, so each grant brings a word, which takes the entry at the tail.
   logic [ENTRIES-1:0][63:0] entry_data;
-  logic [ENTRIES-1:0]       entry_full;
   logic [ENTRIES-1:0]       entry_pair;
   logic [ENTRIES-1:0]       entry_merge;
   logic [1:0]               head;
@@ -126,16 +124,13 @@ module hcl_event_builder (
 
   // word to the FIFO: border merges, then whole entries, then hit records paired across entries
   // A head left with one hit record takes the first record of the next entry. A merge there leaves first and
-  // the hit record moves into its entry, as it does into a gap. With no next entry the hit waits while a
-  // transfer may still bring one.
-  logic        head_gap;
+  // the hit record moves into its entry. With no next entry the hit waits while a transfer is granted.
   logic        head_whole;
   logic        next_there;
   logic        paired_ready;
   logic        swap_ready;
   logic        lone_ready;
   logic        word_ready;
-  logic        shift;
   logic [1:0]  pops_ready;
   logic        fifo_room;
   logic        popping;
@@ -146,14 +141,12 @@ module hcl_event_builder (
   logic [1:0]  pops;
   logic [31:0] rest;
 
-  assign head_gap = (count != 3'd0) && !entry_full[head];
   assign head_whole = entry_merge[head] || (entry_pair[head] && !half);
   assign next_there = (count >= 3'd2);
-  assign paired_ready = !head_whole && next_there && entry_full[next] && !entry_merge[next];
-  assign swap_ready = !head_whole && next_there && entry_full[next] && entry_merge[next];
+  assign paired_ready = !head_whole && next_there && !entry_merge[next];
+  assign swap_ready = !head_whole && next_there && entry_merge[next];
   assign lone_ready = !head_whole && (count == 3'd1) && (in_flight == 2'd0);
-  assign word_ready = (count != 3'd0) && entry_full[head] && (head_whole || paired_ready || swap_ready || lone_ready);
-  assign shift = entry_full[head] && !head_whole && next_there && !entry_full[next];
+  assign word_ready = (count != 3'd0) && (head_whole || paired_ready || swap_ready || lone_ready);
   assign pops_ready = (paired_ready && !entry_pair[next]) ? 2'd2 : 2'(word_ready);
 
   assign fifo_room = !fifo_count[8] && !((fifo_count[7:0] == 8'hff) && write_valid);
@@ -164,16 +157,7 @@ module hcl_event_builder (
   assign paired = sending && paired_ready;
   assign rest = half ? entry_data[head][63:32] : entry_data[head][31:0];
 
-  // gaps and shifts need no FIFO slot
-  always_comb begin
-    if (head_gap || shift) begin
-      pops = 2'd1;
-    end else if (buffer_turn) begin
-      pops = pops_ready;
-    end else begin
-      pops = 2'd0;
-    end
-  end
+  assign pops = buffer_turn ? pops_ready : 2'd0;
 
   logic [63:0] buffer_word;
 
@@ -231,13 +215,12 @@ module hcl_event_builder (
     logic        at_after;
     logic        rest_write;
     logic [63:0] stored;
-    logic        full;
     logic        pair;
     logic        merge;
 
     assign at_tail = first_granted && (tail == 2'(index));
     assign at_after = second_granted && (after == 2'(index));
-    assign rest_write = (swap || shift) && (next == 2'(index));
+    assign rest_write = swap && (next == 2'(index));
 
     always_ff @(posedge clk) begin
       if (at_tail) begin
@@ -251,40 +234,31 @@ module hcl_event_builder (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        full <= 1'b0;
         pair <= 1'b0;
         merge <= 1'b0;
       end else if (at_tail) begin
-        full <= first_in;
         pair <= first_pair;
         merge <= first_merge;
       end else if (at_after) begin
-        full <= second_in;
         pair <= second_pair;
         merge <= second_merge;
       end else if (rest_write) begin
-        full <= 1'b1;
         pair <= 1'b0;
         merge <= 1'b0;
       end
     end
 
     assign entry_data[index] = stored;
-    assign entry_full[index] = full;
     assign entry_pair[index] = pair;
     assign entry_merge[index] = merge;
   end
 
   // pointers and count
-  // A second transfer keeps the entry of a first that did not come. The count is chosen among its neighbours, so
-  // that the late lanes and pops only select.
-  logic [1:0] arrived;
+  // The count is chosen among its neighbours, so that the pops only select.
   logic [2:0] count_next;
 
-  assign arrived = second_in ? 2'd2 : 2'(first_in);
-
   always_comb begin
-    case ({arrived, pops})
+    case ({in_flight, pops})
       {2'd0, 2'd2}:               count_next = count - 3'd2;
       {2'd0, 2'd1}, {2'd1, 2'd2}: count_next = count - 3'd1;
       {2'd1, 2'd0}, {2'd2, 2'd1}: count_next = count + 3'd1;
@@ -301,19 +275,20 @@ module hcl_event_builder (
       half <= 1'b0;
     end else begin
       head <= head + pops;
-      tail <= tail + arrived;
+      tail <= tail + in_flight;
       count <= count_next;
-      if (sending || shift) begin
+      if (sending) begin
         half <= paired && entry_pair[next];
       end
     end
   end
 
   // grants for the next cycle
-  // A partition whose lanes are taken now shows its next word only then, so it is granted unseen, after those
-  // that wait, and each group goes in turn after partition_last. That order comes from registers alone, so a
-  // partition's grant needs only the offers of the partitions ahead of it. Every grant holds an entry, and the
-  // grants are picked for each number of entries that this cycle frees.
+  // rec_next tells whether a partition offers a word in the next cycle: where its lanes are taken now, the word
+  // that replaces them. Partitions whose lanes are not taken now go first, and each group goes in turn after
+  // partition_last. That order comes from registers alone, so a partition's grant needs only the offers of the
+  // partitions ahead of it. Every grant brings a word and holds an entry, and the grants are picked for each
+  // number of entries that this cycle frees.
   logic [1:0]      partition_last;
   logic [3:0][2:0] rank;
   logic [3:0][3:0] ahead;
@@ -332,8 +307,8 @@ module hcl_event_builder (
       for (int other = 0; other < 4; other++) begin
         ahead[part][other] = (other != part) && (rank[other] < rank[part]);
       end
-      pick_one[part] = offered[part] && ((offered & ahead[part]) == 4'b0000);
-      pick_two[part] = offered[part] && !two_or_more(offered & ahead[part]);
+      pick_one[part] = rec_next[part] && ((rec_next & ahead[part]) == 4'b0000);
+      pick_two[part] = rec_next[part] && !two_or_more(rec_next & ahead[part]);
     end
   end
 
@@ -385,6 +360,12 @@ module hcl_event_builder (
 
   // a number for every hit record taken, twice the transfer's and one more for lane 1, against which hit records
   // must leave in order, each once
+  logic first_in;
+  logic second_in;
+
+  assign first_in = (first_hot & offered) != 4'b0000;
+  assign second_in = (second_hot & offered) != 4'b0000;
+
   longint first_key [ENTRIES];
   longint transfers = 0;
   longint last_key = 0;
@@ -404,7 +385,7 @@ module hcl_event_builder (
           last_key = key;
         end
       end
-      if (swap || shift) begin
+      if (swap) begin
         first_key[next] = first_key[head] + longint'(half);
       end
       if (first_in) begin
@@ -421,6 +402,8 @@ module hcl_event_builder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n && reset_seen) begin
       assert ($countones(granted) <= 2);
+      assert (first_in == first_granted && second_in == second_granted)
+        else $error("grants %b brought words %b", granted, granted & offered);
       assert (32'(count) + 32'(in_flight) <= ENTRIES)
         else $error("record buffer holds %0d entries with %0d transfers granted", count, in_flight);
     end

@@ -14,6 +14,7 @@ module hcl_part
   output logic [1:0]   rec_valid,
   output logic         rec_merge,
   output logic [63:0]  rec_data,
+  output logic         rec_next,
   input  logic         rec_hold,
 
   output logic         edge_w_valid,
@@ -268,6 +269,7 @@ module hcl_part
     .rec_valid  (rec_valid),
     .rec_merge  (rec_merge),
     .rec_data   (rec_data),
+    .rec_next   (rec_next),
     .rec_hold   (rec_hold),
     .empty      (lanes_empty)
   );

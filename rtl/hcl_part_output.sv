@@ -14,6 +14,7 @@ module hcl_part_output (
   output logic [1:0]       rec_valid,
   output logic             rec_merge,
   output logic [63:0]      rec_data,
+  output logic             rec_next,
   input  logic             rec_hold,
 
   output logic             empty
@@ -108,6 +109,9 @@ module hcl_part_output (
       end
     end
   end
+
+  // lane 0's valid as it will be in the next cycle, so that the top grants only words that are there
+  assign rec_next = !clear && (load ? (merge_found || first_found) : rec_valid[0]);
 
   assign empty = (rec_valid == 2'b00);
 

@@ -45,6 +45,7 @@ module hcl_top (
   logic [3:0][1:0]  rec_valid;
   logic [3:0]       rec_merge;
   logic [3:0][63:0] rec_data;
+  logic [3:0]       rec_next;
   logic [3:0]       rec_hold;
 
   logic [3:0]       edge_w_valid;
@@ -100,6 +101,7 @@ module hcl_top (
     .rec_valid   (rec_valid[0]),
     .rec_merge   (rec_merge[0]),
     .rec_data    (rec_data[0]),
+    .rec_next    (rec_next[0]),
     .rec_hold    (rec_hold[0]),
     .edge_w_valid(edge_w_valid[0]),
     .edge_w_hit  (edge_w_hit[0]),
@@ -145,6 +147,7 @@ module hcl_top (
     .rec_valid   (rec_valid[1]),
     .rec_merge   (rec_merge[1]),
     .rec_data    (rec_data[1]),
+    .rec_next    (rec_next[1]),
     .rec_hold    (rec_hold[1]),
     .edge_w_valid(edge_w_valid[1]),
     .edge_w_hit  (edge_w_hit[1]),
@@ -190,6 +193,7 @@ module hcl_top (
     .rec_valid   (rec_valid[2]),
     .rec_merge   (rec_merge[2]),
     .rec_data    (rec_data[2]),
+    .rec_next    (rec_next[2]),
     .rec_hold    (rec_hold[2]),
     .edge_w_valid(edge_w_valid[2]),
     .edge_w_hit  (edge_w_hit[2]),
@@ -235,6 +239,7 @@ module hcl_top (
     .rec_valid   (rec_valid[3]),
     .rec_merge   (rec_merge[3]),
     .rec_data    (rec_data[3]),
+    .rec_next    (rec_next[3]),
     .rec_hold    (rec_hold[3]),
     .edge_w_valid(edge_w_valid[3]),
     .edge_w_hit  (edge_w_hit[3]),
@@ -374,6 +379,7 @@ module hcl_top (
     .rec_valid    (rec_valid),
     .rec_merge    (rec_merge),
     .rec_data     (rec_data),
+    .rec_next     (rec_next),
     .rec_hold     (rec_hold),
     .queue_ready  (queue_ready),
     .queue_several(queue_several),

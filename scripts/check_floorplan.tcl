@@ -189,9 +189,19 @@ foreach {inst x y orientation} $fixed_places {
             [um [lindex $origin 0]] [um [lindex $origin 1]] [$inst getOrient] $x $y $want_orient]
     }
 }
+# the pin table, and the place_pin lines that the level's pin script adds after it
 set pin_table [open flow/pin_places_$level.tcl]
+set pin_lines [split [read $pin_table] \n]
+close $pin_table
+set pin_script [open flow/pins_$level.tcl]
+foreach line [split [read $pin_script] \n] {
+    if {[string match "place_pin *" [string trim $line]]} {
+        lappend pin_lines [string trim $line]
+    }
+}
+close $pin_script
 set pins_held 0
-foreach line [split [read $pin_table] \n] {
+foreach line $pin_lines {
     if {![regexp {^place_pin -pin_name \{(.+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} \
             $line -> name layer x y width height]} {
         if {$line ne "" && ![string match #* $line]} {
@@ -213,7 +223,6 @@ foreach line [split [read $pin_table] \n] {
     }
     incr pins_held
 }
-close $pin_table
 set signal_pins 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {

@@ -16,6 +16,7 @@ module hcl_part_netlist_tb;
   wire [1:0] rec_valid;
   wire rec_merge;
   wire [63:0] rec_data;
+  wire rec_next;
   wire edge_w_valid;
   wire [23:0] edge_w_hit;
   wire [3:0] edge_w_label;
@@ -43,6 +44,7 @@ module hcl_part_netlist_tb;
     .rec_valid(rec_valid),
     .rec_merge(rec_merge),
     .rec_data(rec_data),
+    .rec_next(rec_next),
     .rec_hold(1'b0),
     .edge_w_valid(edge_w_valid),
     .edge_w_hit(edge_w_hit),
@@ -102,12 +104,12 @@ module hcl_part_netlist_tb;
 
   // the outputs that a receiver acts on without a qualifier; rec_data and the edge hits and labels are only
   // read under their valids
-  function automatic logic [18:0] control_outputs();
-    return {mx_ready, rec_valid, rec_merge, edge_w_valid, edge_w_clear, edge_w_new, edge_e_valid, edge_e_clear,
+  function automatic logic [19:0] control_outputs();
+    return {mx_ready, rec_valid, rec_next, rec_merge, edge_w_valid, edge_w_clear, edge_w_new, edge_e_valid, edge_e_clear,
             edge_e_new, ring_out, bist_idle, bist_fail};
   endfunction
 
-  localparam string CONTROL_NAMES = "mx_ready[3:0] rec_valid[1:0] rec_merge edge_w_valid edge_w_clear edge_w_new edge_e_valid edge_e_clear edge_e_new ring_out bist_idle bist_fail[3:0]";
+  localparam string CONTROL_NAMES = "mx_ready[3:0] rec_valid[1:0] rec_next rec_merge edge_w_valid edge_w_clear edge_w_new edge_e_valid edge_e_clear edge_e_new ring_out bist_idle bist_fail[3:0]";
 
   task automatic test_scan();
     string path;
@@ -131,7 +133,7 @@ module hcl_part_netlist_tb;
     int unknown;
     int cycles;
     int opened;
-    logic [18:0] seen;
+    logic [19:0] seen;
     unknown = 0;
     cycles = 0;
     opened = -1;
