@@ -1238,6 +1238,12 @@ module hcl_tb;
   bit [15:0] spread_ports = '0;
   int pair_west = 0;
   int pair_count = 0;
+  // a port that offers a spread hit only in every trickle_period-th cycle, and ports that offer one with a chance
+  // of sparse_percent in each cycle, beside the spread ports
+  int trickle_port = -1;
+  int trickle_period = 1;
+  bit [15:0] sparse_ports = '0;
+  int sparse_percent = 0;
 
   // Each spread port offers a hit in every cycle, on a pixel that touches none of the 1023 hits of its region before
   // it, and the crossing moves on three times in ten cycles. The two regions of a pair get a touching pair, in one
@@ -1246,7 +1252,9 @@ module hcl_tb;
     packing_edges++;
     if (generator == GEN_SPREAD) begin
       for (int region = 0; region < REGIONS; region++)
-        if (spread_ports[region] && pending[region].size() == 0) begin
+        if (pending[region].size() == 0 && (spread_ports[region] ||
+            (region == trickle_port && packing_edges % trickle_period == 0) ||
+            (sparse_ports[region] && chance(sparse_percent)))) begin
           offer_t entry;
           int index;
           index = spread_count[region]++;
@@ -1287,6 +1295,30 @@ module hcl_tb;
     $display("ports %s: %.4f hits per cycle", name, rate);
     if (rate < 1.99)
       fail($sformatf("ports %s bursting gave %.4f hits per cycle, expected 2", name, rate));
+  endtask
+
+  // Two ports burst and a third partition sends lone hits now and then. Every grant must bring a word, so the
+  // output stays full.
+  task automatic packing_trickle(bit [15:0] ports, int port, int period, bit [15:0] sparse, int percent,
+                                 string name);
+    real rate;
+    spread_ports = ports;
+    trickle_port = port;
+    trickle_period = period;
+    sparse_ports = sparse;
+    sparse_percent = percent;
+    generator = GEN_SPREAD;
+    cycles(300);
+    clear_window();
+    measure(1000);
+    stop_traffic();
+    trickle_port = -1;
+    sparse_ports = '0;
+    drain(20000);
+    rate = real'(window_hits) / real'(window_cycles);
+    $display("%s: %.4f hits per cycle", name, rate);
+    if (rate < 1.99)
+      fail($sformatf("%s gave %.4f hits per cycle, expected 2", name, rate));
   endtask
 
   // 200 aged hits in each of two regions wait behind a stalled serializer
@@ -1346,6 +1378,9 @@ module hcl_tb;
     packing_spread(16'h0441, "0, 6 and 10");
     packing_spread(16'h2200, "9 and 13");
     packing_spread(16'h000c, "2 and 3");
+    packing_trickle(16'h0022, 9, 3, '0, 0, "ports 1 and 5 with port 9 every third cycle");
+    packing_trickle(16'h0022, 9, 5, '0, 0, "ports 1 and 5 with port 9 every fifth cycle");
+    packing_trickle(16'h0022, -1, 1, 16'hffdd, 2, "ports 1 and 5 with the others at 2%");
     packing_backlog(5, 9);
     apply_config(1, 512);
     packing_pairs(3);
