@@ -291,9 +291,10 @@ The mends of the five design faults of release 1.1 (ring frames at the end of
 a ring reset, merge suppression, the idle clear, a lowered idle limit, and
 the pairing of hit records across partitions) were read against the Interface
 specification and the Design specification as they stand after them, and the
-cases below were worked through the RTL. None needs a change to the design,
-so every fix is in the documents. The testbench runs named below were run on
-the mended RTL and pass.
+cases below were worked through the RTL. One, the grant that brings nothing,
+needed a change to the event builder and a port of the partition; every other
+fix is in the documents. The testbench runs named below were run on the
+mended RTL and pass.
 
 .. list-table::
    :header-rows: 1
@@ -347,24 +348,25 @@ the mended RTL and pass.
      - ``test=config +seed=4`` (labels 0 and 1 read as busy by their
        timestamps after an idle clear, so the next hit at the same timestamp
        takes label 2). A full table that gives label 15 is not covered.
-   * - A grant that comes back empty ahead of the other grant of its cycle
-       leaves a gap, and the record buffer drops a gap in a cycle that writes
-       no word. With partitions 1 and 2 bursting one region each and the turn
-       at partition 2, partition 0 offers a single hit. It is granted with
-       partition 1, and in the cycle of that transfer it is granted again
-       unseen, with partition 2. Its grant comes back empty ahead of
-       partition 2's record, and the builder writes no word in the next
-       cycle. No hit leaves with a fill, and the Interface specification's
-       rule on fills holds. The Design specification said that a gap costs
-       no output cycle.
-     - minor
-     - None in the logic. The Design specification's section Throughput says
-       when a gap arises and that it costs one output cycle while records
-       wait, and the Interface specification's section Ports of ``hcl_top``
-       says that the output can miss a word when a partition stops sending.
-     - Not covered. ``test=backpressure,packing +seed=2`` measures 2.0000
-       hits per cycle with two and three partitions bursting, but no run
-       checks the output rate while a partition stops sending.
+   * - A grant that brings nothing costs an output cycle. The builder
+       granted a partition whose lanes it was taking without having seen its
+       next word. With ports 1 and 5 bursting one region each and port 9
+       sending a lone hit every third cycle, partition 2's second grant after
+       each hit brought nothing, one record waited for its partner, and the
+       output carried 1.733 hits per cycle where the rings of regions 1 and 5
+       held hits that could leave in every cycle.
+     - serious
+     - Each partition drives ``rec_next``, its lane 0 valid of the next cycle,
+       and the builder grants only partitions whose ``rec_next`` is high, so
+       every grant brings a word and the record buffer has no gaps. The
+       Design specification's section Throughput and the Interface
+       specification's sections Ports of ``hcl_top`` and Ports of
+       ``hcl_part`` describe the grant.
+     - ``test=backpressure,packing +seed=2``: ports 1 and 5 with port 9 every
+       third and every fifth cycle, and with the fourteen other ports at 2%
+       a cycle, each measured over 1,000 cycles at 2.0000 hits per cycle; the
+       RTL before the mend gives 1.732, 1.800 and 1.930. A simulation check
+       in the builder stops on a grant that brings no word.
    * - "The clear also removes hits of the region that are still in the
        pipeline" could be read as dropping them from the output. The clear
        is piped behind them. With ``idle_limit`` = 1, a hit accepted at edge

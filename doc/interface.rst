@@ -292,9 +292,9 @@ where ``ser_valid`` and ``ser_ready`` are both high. Once ``ser_valid`` is
 high, ``ser_valid`` and ``ser_data`` hold until the word is taken or a core
 reset. When the serializer is always ready and the rings of two or more
 regions keep hits that may leave, the output settles to one word in every
-cycle, with two hit records in each word that holds hits. When a partition
-stops sending while others keep the output busy, the output can miss a word
-before it settles again.
+cycle, with two hit records in each word that holds hits. This holds however
+other partitions start and stop sending, since the event builder grants a
+partition only when its ``rec_next`` shows a word for that cycle.
 
 Scan chains 0 to 63 are the partitions' (chain ``16p + k`` is chain ``k`` of
 partition ``p``), chains 64 to 78 are the top's ``clk`` chains and chain 79 is
@@ -317,6 +317,7 @@ Port                      Dir    Meaning
 ``rec_valid[1:0]``        out    lane 0 and lane 1 hold a record
 ``rec_merge``             out    the two lanes hold one merge record
 ``rec_data[63:0]``        out    lane 0 in bits 31:0, lane 1 in bits 63:32
+``rec_next``              out    ``rec_valid[0]`` as it will be in the next cycle
 ``rec_hold``              in     the top does not take the lanes in this cycle
 ``edge_w_valid``          out    region 0 processed a hit
 ``edge_w_hit[23:0]``      out    that hit
@@ -340,6 +341,13 @@ a transfer are of two different regions, and the hit records of one region are
 sent in the order in which its hits were accepted. When ``rec_merge`` is high
 both lanes are valid and hold the first and second slot of one merge record.
 The partition sends its merge records ahead of its hit records.
+
+``rec_next`` is the value that ``rec_valid[0]`` takes at the next rising edge,
+given ``rec_hold`` in this cycle: where the lanes are taken, or empty, whether
+the partition's refill finds a merge or hit record; otherwise ``rec_valid[0]``
+itself. It is low during a BIST clear. It leaves logic behind the rings'
+registers and ``rec_hold``, not a register, and the top grants the lanes for
+the next cycle only where it is high.
 
 The edge streams leave from registers one cycle after the window update
 (stage 3). ``edge_w_clear`` is high for one cycle, in the cycle in which an

@@ -79,17 +79,16 @@ record of each region, and a partition with one busy region offers one hit a
 cycle. The event builder therefore grants up to two partitions a cycle and
 pairs their hit records, so that any two busy regions fill the output. The
 grant (``rec_hold``) is a register and a partition refills its lanes in the
-cycle they are taken, so the builder grants a partition whose lanes it is
-taking without having seen its next word, after the partitions that already
-offer one. Every grant holds an entry of the buffer until its transfer is
-seen. With two partitions of one hit record a transfer, two entries are paired
-into the word of the cycle while two more are granted, so the buffer has four
-entries of one transfer each. A granted transfer that does not come leaves a
-gap only when it is the lower-numbered of two grants and the other transfer
-comes, which happens to a partition granted unseen after its last record. The
-buffer drops a gap in a cycle of its own, in which it writes no word, so a gap
-costs one output cycle while records wait in the buffer, unless a border merge
-takes that cycle.
+cycle they are taken, so each partition also drives ``rec_next``, the valid of
+its lane 0 as it will be in the next cycle: where its lanes are taken now,
+whether the refill finds a record. The builder grants only partitions whose
+``rec_next`` is high, first those whose lanes it is not taking now, and every
+grant brings a word. With two partitions of one hit record a transfer, two
+entries are paired into the word of the cycle while two more are granted, so
+the buffer has four entries of one transfer each. While the rings of two or
+more regions hold hits that may leave, two partitions offer a word in every
+cycle and the output carries a word of two hit records in every cycle, however
+other partitions start and stop sending.
 
 Ports never stall the pipeline. Each ``mx_ready`` is a register computed from
 thresholds that count every hit in flight, as the Interface specification's
@@ -168,7 +167,8 @@ Ports                                  Top         Partition    Derivation of th
 ``rec_hold``, ``edge_*_room`` (in)     none        2.0 ns       top register clock to output 0.5 ns, 1.0 ns of
                                                                 wire, 0.5 ns margin
 ``rec_*``, ``edge_*`` (out)            none        4.5 ns       the top's compare and event builder logic
-                                                                gets 4.5 ns, the partition 2.8 ns
+                                                                gets 4.5 ns, the partition 2.8 ns; from
+                                                                ``rec_hold`` to ``rec_next`` that leaves 1.0 ns
 ``bist_*``                             none        3.5 ns       registered on both sides, half the period less
                                                                 0.25 ns
 ``ring_in``, ``ring_out``              22 ns       22 ns        50 ns ring clock, one station a stage
