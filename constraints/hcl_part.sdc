@@ -53,16 +53,19 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {mx_ready[*]}]
 
 # record lanes and edge streams
 # rec_hold and edge_*_room leave registers of the top, and the lanes and edge streams leave registers here,
-# so the side that holds logic gets the larger share of the cycle. rec_next leaves a few gates behind the
-# rings' registers and rec_hold, and the top's grant logic takes the larger share after it.
+# so the side that holds logic gets the larger share of the cycle
 set lane_inputs [get_ports {rec_hold edge_w_room edge_e_room}]
-set lane_outputs [get_ports {rec_valid[*] rec_merge rec_data[*] rec_next
+set lane_outputs [get_ports {rec_valid[*] rec_merge rec_data[*]
     edge_w_valid edge_w_hit[*] edge_w_label[*] edge_w_new edge_w_clear
     edge_e_valid edge_e_hit[*] edge_e_label[*] edge_e_new edge_e_clear}]
 set_input_delay {*}$core_edge -max 2.0 $lane_inputs
 set_input_delay {*}$core_edge -min 0.0 $lane_inputs
 set_output_delay {*}$core_edge -max 4.5 $lane_outputs
 set_output_delay {*}$core_edge -min 0.0 $lane_outputs
+# rec_next leaves a few gates behind the rings' registers and rec_hold, and the top's grant logic after it is
+# short, so the partition keeps 4.0 ns of the cycle, 2.0 ns of them after rec_hold
+set_output_delay {*}$core_edge -max 3.5 [get_ports rec_next]
+set_output_delay {*}$core_edge -min 0.0 [get_ports rec_next]
 
 # bist bus
 set bist_inputs [get_ports {bist_hold bist_mode bist_men bist_wen bist_ren bist_addr[*] bist_wdata[*] bist_expect[*] bist_check bist_clear}]

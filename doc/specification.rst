@@ -167,8 +167,9 @@ Ports                                  Top         Partition    Derivation of th
 ``rec_hold``, ``edge_*_room`` (in)     none        2.0 ns       top register clock to output 0.5 ns, 1.0 ns of
                                                                 wire, 0.5 ns margin
 ``rec_*``, ``edge_*`` (out)            none        4.5 ns       the top's compare and event builder logic
-                                                                gets 4.5 ns, the partition 2.8 ns; from
-                                                                ``rec_hold`` to ``rec_next`` that leaves 1.0 ns
+                                                                gets 4.5 ns, the partition 2.8 ns
+``rec_next`` (out)                     none        3.5 ns       the top's grant logic gets 3.5 ns, which
+                                                                leaves the partition 2.0 ns after ``rec_hold``
 ``bist_*``                             none        3.5 ns       registered on both sides, half the period less
                                                                 0.25 ns
 ``ring_in``, ``ring_out``              22 ns       22 ns        50 ns ring clock, one station a stage

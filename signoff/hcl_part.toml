@@ -61,9 +61,27 @@ input_ns = [0.0, 2.0]
 against = "mean"
 
 [[timing.port]]
-name = "rec_*"
+name = "rec_valid*"
 modes = ["func"]
 output_ns = [0.0, 4.5]
+against = "mean"
+
+[[timing.port]]
+name = "rec_merge"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+against = "mean"
+
+[[timing.port]]
+name = "rec_data*"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+against = "mean"
+
+[[timing.port]]
+name = "rec_next"
+modes = ["func"]
+output_ns = [0.0, 3.5]
 against = "mean"
 
 [[timing.port]]
