@@ -33,7 +33,8 @@ $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_floorplan,$(c
 	$(COMMON_FLOW) flow/floorplan.tcl flow/scan_swap.tcl flow/floorplan_$(level).tcl flow/pins_$(level).tcl \
 	flow/pin_places_$(level).tcl flow/grid_$(level).tcl flow/cut_window.tcl $(call top_only,$(level),flow/sram_ties.tcl))))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_place,$(call level_flow,$(level)) \
-	$(COMMON_FLOW) flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(call top_only,$(level),flow/bist_stages.tcl flow/fifo_read_registers.tcl))))
+	$(COMMON_FLOW) flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(call top_only,$(level),flow/bist_stages.tcl \
+	flow/fifo_read_registers.tcl flow/reset_root.tcl))))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_cts,$(call level_flow,$(level)) \
 	$(TREE_FLOW) flow/cts.tcl flow/spares.tcl $(call top_only,$(level),flow/align_partition_clocks.tcl))))
 $(foreach level,hcl_part hcl_top,$(eval $(call stamp_rule,$(level)_grt,$(call level_flow,$(level)) \

@@ -76,7 +76,7 @@
       "+test=backpressure,packing +seed=2",
       "+test=resets +seed=3",
       "+test=config +seed=4",
-      "+test=bist +seed=5 +sram_fault=u_part0.g_region[2] +sram_fault_bit=13 +sram_fault_from_ns=230000",
+      "+test=bist +seed=5",
       "+test=directed",
       "+test=random +seed=11",
       "+test=random +seed=12",

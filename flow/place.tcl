@@ -4,6 +4,9 @@ source [file dirname [info script]]/read.tcl
 if {[info exists bist_stage_width]} {
     source [file dirname [info script]]/bist_stages.tcl
 }
+if {[info exists reset_root_pattern]} {
+    source [file dirname [info script]]/reset_root.tcl
+}
 
 # the rows above the partitions hold the matrix pins' buffers, their diodes and spares, and a full strip spills
 # registers into them, 1.4 mm from their logic, so the placer keeps off them until the port buffers go in

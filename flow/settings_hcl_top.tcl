@@ -74,6 +74,8 @@ set place_density 0.65
 # width of the block of rows that holds each bist stage's registers
 set bist_stage_width 60.0
 set fifo_read_registers 1
+# the core reset synchronizer's registers, which root a reset tree that spans the strip, held at its middle
+set reset_root_pattern {^u_core_reset\.stage}
 set setup_margin 0.0
 
 # timing corners: wire rc scaled as the extraction corners
