@@ -78,7 +78,7 @@ and the floorplan may lie two points off the target. It is now added to the
 floorplan's own figure (commit afc83f2), and the top grew 9.7 points in t3.
 The check fails with a floorplan def cut to 2,000 cells and with none.
 
-.. figure:: ../doc/images/hcl_top_congestion.png
+.. figure:: images/019-hcl_top-congestion.png
    :width: 700
    :alt: gcells of the top's global route over their capacity
 
