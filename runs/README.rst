@@ -66,4 +66,10 @@ hcl_part  7ef104c  sign-off       +0.261    0         +0.040     0         0    
 hcl_top   7ef104c  sign-off       +0.389    0         +0.113     0         3        632,756          019-release-1.1-mends.rst
 hcl_top   2576ac1  final          +0.326    0         +0.146     0         0        not read         019-release-1.1-mends.rst
 hcl_top   c372ec9  final          +0.365    0         +0.146     0         0        not read         019-release-1.1-mends.rst
+hcl_part  6d0a57b  final          -0.319    -0.319    +0.079     0         0        806,777          020-grant-by-next-word.rst
+hcl_part  64613a2  final          +0.239    0         +0.033     0         0        808,315          020-grant-by-next-word.rst
+hcl_top   64613a2  final          +0.344    0         +0.141     0         0        624,908          020-grant-by-next-word.rst
+hcl_top   7bfa4ed  final          +0.375    0         +0.134     0         0        623,967          020-grant-by-next-word.rst
+hcl_part  9fea017  sign-off       +0.190    0         +0.041     0         0        808,315          020-grant-by-next-word.rst
+hcl_top   9fea017  sign-off       +0.315    0         +0.118     0         0        623,967          020-grant-by-next-word.rst
 ========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
