@@ -197,31 +197,29 @@ specification's section Power.
 
 The static drop below was read by the sign-off command with the power of
 the testbench's ``workload`` run, in which all sixteen matrix ports burst
-and the output runs at full rate. The partition's figures come from its
-whole sign-off run in run 019. The top's come from a run of the sign-off
-command's power and drop checks alone on a layout of the grid above, in run
-019, whose whole sign-off has not been run. The density is that of the
-merged GDS of release 1.1 (run 018) against the kit's global windows, and
-was not measured again.
+and the output runs at full rate. Both levels' figures come from their whole
+sign-off runs in run 020, and the density is that of run 020's merged GDS
+against the kit's global windows, as the project's metal density check read
+it.
 
 ==========================  ============  ============  ================
 Figure                      ``hcl_part``  ``hcl_top``   Both levels
 ==========================  ============  ============  ================
-Power                       32.1 mW       168.7 mW
-Static drop at peak         0.039%        0.620%        0.659%
-Static drop at 1.25 x peak  0.049%        0.775%        0.824% (max 2%)
+Power                       32.1 mW       168.6 mW
+Static drop at peak         0.031%        0.617%        0.648%
+Static drop at 1.25 x peak  0.039%        0.771%        0.810% (max 2%)
 ==========================  ============  ============  ================
 
 ==========  =======  ============
 Layer       Density  Window
 ==========  =======  ============
-Metal1      36.5%    35% to 60%
-Metal2      37.2%    35% to 60%
-Metal3      38.4%    35% to 60%
-Metal4      48.2%    35% to 60%
-Metal5      47.7%    35% to 60%
-TopMetal1   37.8%    25% to 70%
-TopMetal2   39.7%    25% to 70%
+Metal1      36.6%    35% to 60%
+Metal2      36.9%    35% to 60%
+Metal3      38.8%    35% to 60%
+Metal4      47.9%    35% to 60%
+Metal5      48.4%    35% to 60%
+TopMetal1   37.7%    25% to 70%
+TopMetal2   52.4%    25% to 70%
 ==========  =======  ============
 
 Keep-outs and layers
@@ -377,38 +375,36 @@ tie_nets     ``pin=net`` for every pin on a tie net, the nets to cut
 The grid pitch is the widest gap from a group's centre to that of its
 nearest neighbour, along x or y. The farthest logic cell is measured from
 its centre to the nearest group centre. The summary, as the script printed
-it from the build of run 018 (release 1.1):
+it from the build of run 020:
 
 ::
 
     hcl_part: 81 groups of 9 spare cells and 9 tie cells, 1458 cells in all
-    hcl_part: grid pitch 154.7 um, widest gap from a group to its nearest
-    hcl_part: farthest of 47,020 logic cells 140.0 um from a group (rebuffer1163)
+    hcl_part: grid pitch 153.7 um, widest gap from a group to its nearest
+    hcl_part: farthest of 46,000 logic cells 133.0 um from a group (g_region[3].u_region.u_queue.g_entry[4].stored[17]$_DFF_P_)
     hcl_part: every spare input but the flops' clock is on a tie net
     hcl_top: 96 groups of 9 spare cells and 9 tie cells, 1728 cells in all
-    hcl_top: grid pitch 176.1 um, widest gap from a group to its nearest
-    hcl_top: farthest of 27,328 logic cells 125.7 um from a group (clkbuf_0_ring_clk)
+    hcl_top: grid pitch 178.0 um, widest gap from a group to its nearest
+    hcl_top: farthest of 31,356 logic cells 123.8 um from a group (u_output_fifo.read_word[0]$_DFF_P_)
     hcl_top: every spare input but the flops' clock is on a tie net
 
 Sign-off state
 --------------
 
-Both levels pass the sign-off command in their whole runs of run 018, the
-build of release 1.1, and the partition passes its release run too. The top's
-release run fails on its mutants alone, because a release counts the
-design's testbench alone (25 of 30), which is held for release 1.1, while
-the whole run also counts the BIST start testbench (26 of 30). That item
-stands in ``signoff/pending``, with the top's utilization at the floorplan
-(49.4% against 52%), which the FIFO SRAMs' pin-side band holds down.
+Both levels pass the sign-off command in their whole runs of run 020, the
+top with the kit's extra DRC rules. A release run of the partition would
+fail on its mutants, because a release counts the design's testbench alone
+(25 of 30), while the whole run also counts the partition's extra bench (26
+of 30); that item stands in ``signoff/pending``.
 
 Other limits of the hand-off, outside what the sign-off command judges:
 
-- Flat timing across both levels passes with +0.274 ns of setup and +0.078
+- Flat timing across both levels passes with +0.301 ns of setup and +0.041
   ns of hold.
 - The sign-off command reads the flow's platform copy of the cell Liberty
   (revision 0.1.3). The top's routed repairs also read the kit's own copy,
-  revision 0.1.4, and flat timing read with it passes with +0.130 ns of
-  setup and +0.055 ns of hold.
+  revision 0.1.4, and flat timing read with it passes with +0.173 ns of
+  setup and +0.018 ns of hold.
 - The flow holds ``rst_n`` to the partitions' pins to the period less the
   partition's clock latency, a target that the delivered constraints do not
   carry, because the partition's timing view cannot express it. The
