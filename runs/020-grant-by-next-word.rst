@@ -153,8 +153,15 @@ cases of this run are about 5 s of it.
 manifest notes that the tree differed from commit 9fea017 in six paths, the
 documents and this run's record that were being written.
 
+The top's release run (``make release-top``) ran on commit da6a7dc, whose
+layouts are those of commit 9fea017, and gave ``SIGNOFF PASS hcl_top: 31
+passed``, the record's 18 figures among them (excerpt in
+``runs/signoff/020-hcl_top-release.txt``). Its DRC took 2,689 s. No release
+run of the partition was made, since its pending row fails one.
+
 CI (``bash .ci/run``, clean clone with an empty home) passed on commit
-9fea017 in 1,333 s, while the partition's whole run shared the machine.
+9fea017 in 1,333 s, while the partition's whole run shared the machine, and
+on commit da6a7dc in 1,101 s, while the top's release run did.
 
 Commit 7bfa4ed also carries the removal of the SRAM fault from the
 partition's BIST run and the move of run 019's congestion map to

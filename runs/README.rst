@@ -72,4 +72,5 @@ hcl_top   64613a2  final          +0.344    0         +0.141     0         0    
 hcl_top   7bfa4ed  final          +0.375    0         +0.134     0         0        623,967          020-grant-by-next-word.rst
 hcl_part  9fea017  sign-off       +0.190    0         +0.041     0         0        808,315          020-grant-by-next-word.rst
 hcl_top   9fea017  sign-off       +0.315    0         +0.118     0         0        623,967          020-grant-by-next-word.rst
+hcl_top   da6a7dc  release        +0.315    0         +0.118     0         0        623,967          020-grant-by-next-word.rst
 ========  =======  =============  ========  ========  =========  ========  =======  ===============  =======================
