@@ -58,16 +58,20 @@ The top
 
 The top's first layout on the new partition failed the floorplan check at
 placement: 63.49% against the window of its floorplan figure (53.48%) plus
-ten points, 63.48%. Placement's repair had opened at -0.739 ns on 63 endpoints, all of
-them recovery checks of the west BIST stage's registers against the core
-reset, whose tree ran through 55 buffers from the synchronizer, which the
-placer had left 4.95 mm along the 5.65 mm strip (4.40 mm in run 019). The
-resizing that mended it took 6,000 um2 more than run 019's repair.
+ten points, 63.48%. Placement's repair had opened at -0.739 ns on 63
+endpoints, the worst a recovery check of a west BIST stage register against
+the core reset (the other 62 were not listed). The placer had left the reset
+synchronizer 4.95 mm along the 5.65 mm strip (4.40 mm in run 019), and after
+the repair the reset's path to that stage still ran through 55 buffers, the
+ten worst paths of the stage's timing report all of this kind. The repair's
+resizing added about 6,000 um2, where the repair of run 019's last layout
+(commit c372ec9) added none.
 
 Commit 7bfa4ed places the synchronizer's two registers at the strip's middle
 (2,823.8 um) in the highest free row under the partitions, below the FIFO's
-BIST stage. Placement then opened at -0.358 ns on 15 endpoints, none of them
-a reset path, and ended at 62.6%. The routed top ended at +0.375 ns setup and
+BIST stage. Placement's repair then opened at -0.358 ns on 15 endpoints,
+the worst at the event builder's ``write_data`` (the others were not
+listed), and placement ended at 62.6%. The routed top ended at +0.375 ns setup and
 +0.134 ns hold in the flow's own timing, with no router markers, and the
 floorplan and layout checks passed on it (70.6% against 73%).
 
@@ -146,8 +150,8 @@ partition's own GDS, the two Metal2 shapes are 0.21 by 2.35 um (0.472 um2)
 and the Metal3 shape 0.77 by 0.21 um (0.157 um2), whole and passing there,
 so the markers are pieces cut at the band's edge; the check left them out of
 its verdict. The bench runs took 43 s in all, and the sign-off command notes
-that over 40 s makes its gate-level and mutant runs slow; the three packing
-cases of this run are about 5 s of it.
+that over 40 s makes its gate-level and mutant runs slow. How much of that
+the three new packing cases take was not measured.
 
 ``make handoff`` packed the delivery set from this run (33 files). Its
 manifest notes that the tree differed from commit 9fea017 in six paths, the
